@@ -21,6 +21,7 @@ package lff_pkg;
   localparam int BUS_BITS = 3;
   localparam int SEL_BITS = 5;
   localparam int RESULT_STAGES = 4;
+  localparam int TAG_STAGES = 3;
 
   // scan chains
   localparam int SLICE_CHAINS = 4;
