@@ -1,0 +1,187 @@
+Loblolly-FF design review
+=========================
+
+The plan review worked concrete cases through the plan before design work
+began and reported each fault with its failing case. The plan was then fixed
+as below. The second review covered later changes to the architecture in the same way.
+
+Tests are named by the testbench's runs (``+test=NAME``). Assertions named
+below are active in every run.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - critical
+     - Tag 5 writes RAX, and a wrong-path tag 7 after a branch also writes
+       RAX. Result 5 fails the youngest-producer check, and with the SRAM write
+       on the same enables, row 0 lane 5 keeps a stale byte. The retire group
+       that comes with the flush puts it into the architectural file, and the
+       recovery copy into the future file.
+     - The SRAM write enable of a slice is result valid, destination valid and
+       the result's fields covering the slice's byte. The check gates only the
+       future-file write and the pending clear.
+     - ``review`` (write after write across a mispredicted branch, flush with
+       the branch's retire group, read at F0+3 and register-port read),
+       ``flush``, netlist simulation from random SRAM contents
+   * - R2
+     - critical
+     - At depth 3 a producer's result registered at t+5 and a reader at
+       Q0 = t+6 find the field pending, no stage matches, and the operand is
+       not ready although the data are right. At depth 2 a reader and a writer
+       of one register in one group suppress the older result's future-file
+       write, and the read returns stale data. A compare in cycle A cannot see
+       results registered at Q0 to Q2.
+     - The future file is read in cycle A at every depth. The forwarded ages
+       are Q0-1 to V = Q0+D-2, stated at the interface. Result control is
+       registered in the north strip at E0, and depth 4 compares the age Q2 in
+       cycle C.
+     - ``review`` (producer's result at every edge from Q0-3 to V+1, at every
+       depth, with a reader and writer of one register in one group),
+       ``random`` with the assertion that ready is low with tag T only when
+       T's result was registered after V, placed timing of the cycle-C select
+       path
+   * - R3
+     - major
+     - A load P writes RAX, and a younger ``mov al`` T completes. A reader gets
+       not ready with tag P, the scheduler merges all of P's bytes, and byte 0
+       takes P's value instead of T's.
+     - The operand carries the fields still owed by each producer.
+     - ``partial``, with a scheduler model that merges by the owed fields
+   * - R4
+     - major
+     - A result check of T and a dispatch of U to the same field land at one
+       edge. If the clear wins, a later reader sees ready with T's value. If
+       the new tag is compared, T's future-file write is lost to readers older
+       than U.
+     - The check compares with the tag stored at the start of its cycle. The
+       dispatch keeps its tag and pending bit, and the matching result still
+       writes the future file.
+     - ``review`` (E1 of T equal to Q0 of U's group, with a reader older than
+       U in the group and one in the next group), assertion that a pending bit
+       is cleared only by a result with its tag
+   * - R5
+     - major
+     - The kit's SRAM model has other ports and ORs its writes, so a netlist
+       does not bind and a March element writing 0 over 1 reads 1. A masked
+       result write and a retire read of one row at one edge, which is normal
+       traffic, is undefined.
+     - The project's own SRAM model has the macro's pins. A read and a masked
+       write of one row at one edge return the old row, and read data are
+       unknown while ``ren_in`` is low. BIST results rest on this model.
+     - ``bist`` on RTL and both netlists, ``review`` (row reuse from all ones
+       to zero, partial retire of a row while another lane is written at the
+       same edge)
+   * - R6
+     - major
+     - A ``trst_n`` synchronized to ``tck`` does not reset the TAP while
+       ``tck`` is stopped and swallows the first ``tms`` edges after release,
+       so IDCODE cannot be read. A BIST enable left set from power-up takes
+       the SRAMs in functional mode.
+     - TAP state and instruction flip-flops are cleared asynchronously by
+       ``trst_n``, which ``test_mode`` holds inactive in scan. The BIST enable
+       is a ``clk``-domain register reset by ``rst_n`` and set only by a
+       synchronized start.
+     - ``reset_tap`` (IDCODE from the first ``tck`` edge after ``trst_n``
+       rises), four-state reset simulation with ``tck`` stopped, reset
+       crossing entry for ``trst_n``
+   * - R7
+     - minor
+     - A register-port write whose core access lands at the recovery copy or
+       at the retire write of the flush group is lost, or leaves the two files
+       different.
+     - The register-port write wins over a retire write and the copy of the
+       same register at the same edge, in both files. A read returns the value
+       before that edge's writes.
+     - ``regport`` (access stepped from F0+1 to F0+4 on a register that the
+       flush group retires)
+   * - R8
+     - major
+     - Only banks with write enables were gated. About 7,600 of 12,700
+       flip-flops ran free, which put idle power at about 32% of peak.
+     - Every register bank, pipeline stages and port input registers
+       included, is gated by its stage valid or write enable.
+     - ``idle`` against ``workload`` on the routed top, with the count of
+       flip-flops whose clock toggles at idle
+   * - R9
+     - major
+     - The 1.2 mW of each SRAM was added to the kit view's placeholder power
+       of about 5 mW, so the grid was sized for 3.7 times the planned SRAM
+       current.
+     - Power analysis reads a run-time copy of the SRAM view without its power
+       groups, so 1.2 mW is the whole SRAM count. Figures resting on it are
+       estimates.
+     - power check of the slice, listing 1.2 mW for each SRAM
+   * - R10
+     - major
+     - By count of the planned function the top needs 30,000 to 35,000 cells
+       and a slice about 15,000, against 14,000 and 22,000. A 20 um strip
+       would be 52% to 60% full with about 650 east-west wires on about 640
+       usable tracks.
+     - The strip is 30 um, and each field class's compare logic sits above
+       its own columns. The first synthesis sets the depth for the total
+       nearest 190,000 cells and corrects the planned sizes and the strip,
+       without padding or cutting.
+     - first synthesis of both levels with cells per level, global route of
+       the top with the strip's overflow
+   * - R11
+     - major
+     - The cell limits of the sign-off configuration are twice the
+       requirement's sizes, so the size check allows three times the
+       estimate.
+     - None. The requirement's sizes are estimates and synthesis settings
+       alone move a count by half, so the limit is a ceiling against gross
+       error and not a target.
+     - cell count of every synthesis in the runs table, against 22,000 and
+       14,000
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - Case
+     - Failing case
+     - How it was settled
+     - Covered by
+   * - S1
+     - A reader of RAX whose field 0 is owed by a younger ``mov al`` and whose
+       fields 1 and 2 are owed by an older load has two producers. One tag and
+       a merge bit give the scheduler no way to collect byte 0.
+     - Each field returns its own owed bit and producer tag. The merge output
+       was removed.
+     - ``partial``
+   * - S2
+     - The BIST start bit lives in the ``tck`` domain. With ``tck`` stopped at
+       power-up nothing clears it, and a set start bit starts BIST in
+       functional mode.
+     - The start bit is cleared asynchronously by ``trst_n``, with the same
+       cell and arrangement as the TAP state. ``trst_n`` must be asserted at
+       power-up, and only a rising edge of the synchronized start bit starts
+       BIST.
+     - ``reset_tap``, four-state reset simulation with ``tck`` stopped
+   * - S3
+     - The SRAM has only a typical timing view, so its paths at SS and FF
+       would be timed with typical delays.
+     - Slow and fast SRAM views are made at build time by scaling the typical
+       view by the SS/TT and FF/TT ratios of the kit's standard cells. Slack
+       through an SRAM is marked as an estimate.
+     - setup and hold timing of the slice at both corners
+   * - S4
+     - The core's internal reset ends two cycles after ``rst_n`` rises, so
+       transfers sent in those cycles are lost without notice.
+     - ``core_ready`` shows when the core domain is out of reset, and
+       transfers are sent only while it is high.
+     - ``reset_core`` (a transfer in the first cycle after ``core_ready``
+       rises)

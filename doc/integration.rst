@@ -1,0 +1,171 @@
+Loblolly-FF integration notes
+=============================
+
+Loblolly-FF is handed to chip integration as the routed top ``lff_top`` with
+its eight placed copies of the hardened slice ``lff_slice``. The die is a
+rectangle of about 3:1 with the slices as columns, byte 0 at the west, and the
+top logic in a strip along the north edge. Its outline is set by the first
+synthesis and recorded in the run records. The hand-off holds, for the slice
+and the top, the GDS, LEF, Liberty, netlist, SPEF and SDC, together with the
+bump and grid plan and the slice port budgets.
+
+Pins
+----
+
+Pins are placed by edge, following the data flow of the core around the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Edge
+     - Ports
+     - Placement
+   * - north
+     - ``disp_``, ``ret_``, ``flush_``, ``core_ready``, ``clk``, ``rst_n``
+     - ``clk`` and ``rst_n`` at the middle of the edge, the others along it
+       above the strip
+   * - south
+     - ``opnd_data``, ``res_data``
+     - byte s of every lane and bus inside the stretch of ``u_slice<s>``,
+       stretches in byte order from west to east
+   * - south
+     - ``res_valid``, ``res_thread``, ``res_dst_valid``, ``res_dst_reg``,
+       ``res_dst_fields``, ``res_tag``, ``opnd_valid``, ``opnd_ready``,
+       ``opnd_owed``, ``opnd_tag``
+     - in the channels between slices, ``res_valid`` in the middle channel
+       between ``u_slice3`` and ``u_slice4``
+   * - east
+     - ``rp_clk``, ``rp_rst_n`` and every ``rp_`` port
+     - at the north end of the edge, beside the register port in the strip
+   * - west
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - beside the TAP and BIST control at the west end of the strip
+
+The exact pin order within each stretch and channel is in the top's LEF.
+
+Port timing
+-----------
+
+External delays are given as a share of the clock period at the block's pins.
+Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output
+to drive 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - Ports
+     - Edge
+     - Clock
+     - External delay
+   * - ``disp_``, from rename
+     - north
+     - ``clk``
+     - input 40%
+   * - ``ret_`` and ``flush_``, from retire control
+     - north
+     - ``clk``
+     - input 50%
+   * - ``res_``, from execution
+     - south
+     - ``clk``
+     - input 45%
+   * - ``opnd_``, to execution
+     - south
+     - ``clk``
+     - output 45%
+   * - ``rp_``
+     - east
+     - ``rp_clk``
+     - input and output 45%
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.111 ns, 10 ns in scan shift
+     - the core clock, entering at the middle of the north edge
+   * - ``rp_clk``
+     - 5 ns, 10 ns in scan shift
+     - the register-port requester's clock, asynchronous to ``clk``
+   * - ``tck``
+     - 20 ns
+     - the chip's test access controller, asynchronous to both
+
+The ``rp_`` budgets are relative to ``rp_clk`` at the block's pin, so the
+requester must launch and capture the ``rp_`` signals on the same clock that it
+delivers to ``rp_clk``. The block's own clock trees start at its pins.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` for ``clk``,
+``rp_rst_n`` for ``rp_clk`` and ``trst_n`` for ``tck``. The first two are
+synchronized inside the block, and ``trst_n`` acts asynchronously. Their
+minimum widths and their outcome in mid-traffic are given in the interface
+specification, sections Protocol rules and Resets.
+
+At power-up the chip must:
+
+#. assert ``rst_n``, ``rp_rst_n`` and ``trst_n`` as power comes up,
+#. start ``clk`` and ``rp_clk`` while ``rst_n`` and ``rp_rst_n`` are low,
+#. release the three resets in any order,
+#. send dispatch groups, results, retire groups and flushes only while
+   ``core_ready`` is high.
+
+``trst_n`` must be asserted at power-up because it is the only clear of the
+TAP and of the BIST start bit while ``tck`` is stopped. Without it the TAP
+state, its instruction and the start bit power up unknown.
+
+``core_ready`` is high exactly while the core domain is out of reset, and the
+senders keep their valids low while it is low. A core reset alone does not disturb the register
+port or the TAP, and a register-port reset alone does not disturb the core.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1, with a 4-bit instruction register and no
+boundary-scan register, so it joins the chip's TAP chain as a single device
+with IDCODE, BYPASS and two BIST registers. The manufacturer field of the
+IDCODE is 0 in this block and is assigned at chip integration through the
+``IDCODE`` constant of ``lff_pkg``.
+
+Memory BIST is run through the TAP with the core idle. The BIST_CTRL start bit
+is written 0 and then 1, and BIST_STATUS is read until its done bit is set. A
+fail flag at 1 marks the SRAM that failed. BIST leaves the ROB contents
+undefined, so no entry written before BIST may be retired after it.
+
+Scan has 38 chains, numbered as in the interface specification. During scan
+test ``test_mode`` is held high, which bypasses the reset synchronizers, holds
+``trst_n`` inactive and keeps the SRAMs disabled. ``scan_en`` selects shift.
+``clk`` and ``rp_clk`` shift at 100 MHz and ``tck`` at its own 50 MHz. Outside
+scan test ``scan_en`` and ``test_mode`` must be low.
+
+Bumps and power
+---------------
+
+Power enters at bumps on a 50 um pitch across the whole outline, with VDD and
+VSS alternating along every row and column. The bump array is drawn from the
+final outline and lands on the M9 and M8 mesh of the top. The static IR drop
+from the bumps to every cell stays within the specification's 3% per rail at
+1.25 times peak power. Drop in the package and on the chip's side of the bumps
+is not part of that figure. Power figures that count the SRAMs are estimates,
+because each SRAM is counted at 1.2 mW for want of characterized power.
+
+Slice port budgets
+------------------
+
+The slice is hardened once and placed eight times, so its port budgets must
+hold for every copy. They are derived from the top's timing at the slice
+boundary, taking for each slice port the worst of the eight copies, and are
+tabulated in the slice port budget document. They are not locked, and they
+are regenerated whenever the top is re-timed.
