@@ -1,0 +1,146 @@
+BUILD ?= build
+THREADS ?= 4
+FLOW_BUILD = $(BUILD)/flow
+PYTHON ?= python3
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+NLDM = $(PLATFORM_DIR)/lib/NLDM
+THRESHOLDS = LVT RVT SLVT
+SLOW_CELLS = $(foreach vt,$(THRESHOLDS),$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+TYPICAL_CELLS = $(foreach vt,$(THRESHOLDS),$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+FAST_CELLS = $(foreach vt,$(THRESHOLDS),$(filter-out %_250407.lib.gz,$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))))
+KIT_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+VIEWS = $(BUILD)/views
+SRAM_SLOW = $(VIEWS)/fakeregfile_64x64_slow.lib
+SRAM_FAST = $(VIEWS)/fakeregfile_64x64_fast.lib
+SRAM_POWER = $(VIEWS)/fakeregfile_64x64_power.lib
+SLOW_LIBERTY = $(SLOW_CELLS) $(SRAM_SLOW)
+TYPICAL_LIBERTY = $(TYPICAL_CELLS) $(NLDM)/fakeregfile_64x64.lib
+FAST_LIBERTY = $(FAST_CELLS) $(SRAM_FAST)
+
+RTL = rtl/lff_pkg.sv $(filter-out rtl/lff_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODES = func mbist shift
+
+include tools/flow.mk
+
+.PHONY: views synth-slice place-slice timing-slice synth-top place-top timing-top
+
+# SRAM views
+views: $(SRAM_SLOW)
+
+$(SRAM_SLOW) $(SRAM_FAST) $(SRAM_POWER) &: flow/sram_views.py
+	$(PYTHON) flow/sram_views.py --platform $(PLATFORM_DIR) --out $(VIEWS)
+
+# slice
+SLICE = $(BUILD)/lff_slice
+SLICE_CONFIG = $(abspath flow/lff_slice/config.mk)
+SLICE_RESULTS = $(FLOW_BUILD)/results/asap7/lff_slice/base
+SLICE_FLOW_FILES = $(wildcard flow/lff_slice/*) $(wildcard flow/*.tcl)
+
+synth-slice: $(SLICE)/synth.v
+
+$(SLICE)/synth.v: $(RTL) constraints/lff_slice.sdc tools/synth.tcl $(SRAM_SLOW)
+	$(call synthesize,lff_slice,constraints/lff_slice.sdc,$@,$(SLICE)/synth)
+
+place-slice: $(SLICE)/placed.png $(SLICE)/placed.checked
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE)/synth.v constraints/lff_slice.sdc $(SLICE_FLOW_FILES) $(SRAM_FAST)
+	rm -rf $(SLICE_RESULTS) $(FLOW_BUILD)/logs/asap7/lff_slice $(FLOW_BUILD)/reports/asap7/lff_slice
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp constraints/lff_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) VIEWS_DIR=$(abspath $(VIEWS)) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE)/placed.checked: $(SLICE_RESULTS)/3_3_place_gp.odb $(wildcard constraints/lff_slice*.sdc) flow/check_placed.tcl
+	@for sdc in constraints/lff_slice.sdc $(foreach mode,$(MODES),constraints/lff_slice.$(mode).sdc); do \
+		DESIGN_DB=$< SDC=$$sdc LIBERTY="$(SLOW_LIBERTY)" $(ROUTER_RUN) flow/check_placed.tcl > $(SLICE)/check.log 2>&1 \
+			|| { grep -v "^\[INFO" $(SLICE)/check.log | tail -30; exit 1; }; \
+		grep "^check:" $(SLICE)/check.log; \
+	done
+	touch $@
+
+$(SLICE)/placed.def: $(SLICE_RESULTS)/3_3_place_gp.odb flow/write_def.tcl
+	DESIGN_DB=$< DEF=$@ $(ROUTER_RUN) flow/write_def.tcl > $(SLICE)/write_def.log 2>&1
+
+$(SLICE)/placed.png: $(SLICE)/placed.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< LEF="$(KIT_LEF)" IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(SLICE)/picture.log 2>&1
+
+# placed timing, after the rest of the placement stage (repair of slew and load, legal placement)
+$(SLICE_RESULTS)/3_5_place_dp.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) VIEWS_DIR=$(abspath $(VIEWS)) do-3_4_place_resized do-3_5_place_dp
+
+timing-slice: $(foreach mode,func mbist,$(SLICE)/timing.$(mode).rpt)
+
+$(SLICE)/timing.%.rpt: $(SLICE_RESULTS)/3_5_place_dp.odb constraints/lff_slice.%.sdc constraints/lff_slice.sdc flow/placed_timing.tcl
+	@DESIGN_DB=$< SDC=constraints/lff_slice.$*.sdc LIBERTY="$(SLOW_LIBERTY)" $(ROUTER_RUN) flow/placed_timing.tcl > $@.log 2>&1
+	mv $@.log $@
+	@grep "^timing:" $@
+
+# slice abstract for the top, from the placed slice until it is routed
+# the views are written without a driving cell, which the timing model would count into every arc
+$(SLICE)/views.sdc: constraints/lff_slice.sdc
+	grep -v set_driving_cell $< > $@
+
+$(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib &: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl
+	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(SLOW_LIBERTY)" LIBRARY_NAME=lff_slice_slow \
+		LIBERTY_OUT=$(SLICE)/lff_slice.slow.lib LEF_OUT=$(SLICE)/lff_slice.lef \
+		$(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.slow.log 2>&1
+
+$(SLICE)/lff_slice.fast.lib: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl $(SRAM_FAST)
+	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(FAST_LIBERTY)" LIBRARY_NAME=lff_slice_fast \
+		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.fast.log 2>&1
+
+$(SLICE)/lff_slice.typical.lib: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl
+	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(TYPICAL_LIBERTY)" LIBRARY_NAME=lff_slice_typical \
+		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.typical.log 2>&1
+
+SLICE_ABSTRACT = $(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib $(SLICE)/lff_slice.typical.lib $(SLICE)/lff_slice.fast.lib
+
+# top
+TOP = $(BUILD)/lff_top
+TOP_CONFIG = $(abspath flow/lff_top/config.mk)
+TOP_RESULTS = $(FLOW_BUILD)/results/asap7/lff_top/base
+TOP_FLOW_FILES = $(wildcard flow/lff_top/*) $(wildcard flow/*.tcl)
+TOP_SLOW_LIBERTY = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.v: $(RTL) constraints/lff_top.sdc tools/synth.tcl $(SRAM_SLOW)
+	$(call synthesize,lff_top,constraints/lff_top.sdc,$@,$(TOP)/synth,lff_slice)
+
+place-top: $(TOP)/placed.png $(TOP)/placed.checked
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP)/synth.v constraints/lff_top.sdc $(TOP_FLOW_FILES) $(SLICE_ABSTRACT)
+	rm -rf $(TOP_RESULTS) $(FLOW_BUILD)/logs/asap7/lff_top $(FLOW_BUILD)/reports/asap7/lff_top
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp constraints/lff_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD)) do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP)/placed.checked: $(TOP_RESULTS)/3_3_place_gp.odb $(wildcard constraints/lff_top*.sdc) flow/check_placed.tcl
+	@for sdc in constraints/lff_top.sdc $(foreach mode,$(MODES),constraints/lff_top.$(mode).sdc); do \
+		DESIGN_DB=$< SDC=$$sdc LIBERTY="$(TOP_SLOW_LIBERTY)" $(ROUTER_RUN) flow/check_placed.tcl > $(TOP)/check.log 2>&1 \
+			|| { grep -v "^\[INFO" $(TOP)/check.log | tail -30; exit 1; }; \
+		grep "^check:" $(TOP)/check.log; \
+	done
+	touch $@
+
+$(TOP)/placed.def: $(TOP_RESULTS)/3_3_place_gp.odb flow/write_def.tcl
+	DESIGN_DB=$< DEF=$@ $(ROUTER_RUN) flow/write_def.tcl > $(TOP)/write_def.log 2>&1
+
+$(TOP)/placed.png: $(TOP)/placed.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< LEF="$(KIT_LEF) $(SLICE)/lff_slice.lef" IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD)) do-3_4_place_resized do-3_5_place_dp
+
+timing-top: $(foreach mode,func mbist,$(TOP)/timing.$(mode).rpt)
+
+$(TOP)/timing.%.rpt: $(TOP_RESULTS)/3_5_place_dp.odb constraints/lff_top.%.sdc constraints/lff_top.sdc flow/placed_timing.tcl
+	@DESIGN_DB=$< SDC=constraints/lff_top.$*.sdc LIBERTY="$(TOP_SLOW_LIBERTY)" $(ROUTER_RUN) flow/placed_timing.tcl > $@.log 2>&1
+	mv $@.log $@
+	@grep "^timing:" $@

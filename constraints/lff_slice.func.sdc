@@ -1,0 +1,4 @@
+set core_period 1111
+set scan_state 0
+set bist_state 0
+source constraints/lff_slice.sdc

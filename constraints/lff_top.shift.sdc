@@ -1,0 +1,4 @@
+set core_period 10000
+set port_period 10000
+set scan_state 1
+source constraints/lff_top.sdc

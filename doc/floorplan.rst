@@ -1,0 +1,196 @@
+Floorplan
+=========
+
+The die holds the eight slices as columns along its south edge, byte 0 at the
+west, with the top's own logic in a strip across the whole width above them.
+Inside each slice the data flow runs north to south: control from the strip
+enters at the north edge, the six SRAMs sit in the north, and the files and the
+operand path fill the south next to the result and operand pins. The numbers
+below come from the first synthesis of both levels (``BYPASS_DEPTH`` 3) and set
+the outlines in ``flow/lff_slice/config.mk`` and ``flow/lff_top/config.mk``.
+
+All sizes are in um. Widths are multiples of 1.728 um, the least common
+multiple of the 0.054 um site, the 0.048 um M5 pitch and the 0.064 um M7 pitch,
+so that every slice lands on the same sites and tracks. Heights are multiples
+of the 0.27 um row.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - synthesized cells
+     - 10,064 cells, 1,152 registers, 1,349.6 um\ :sup:`2`
+   * - cells as placed (scan flip-flops, port buffers, placement sizing)
+     - 1,539.6 um\ :sup:`2`
+   * - taps and end caps
+     - 44 um\ :sup:`2`
+   * - SRAMs
+     - 6 x 8.36 x 28.0 = 1,404.5 um\ :sup:`2`
+   * - core at 48%
+     - (1,539.6 + 44 + 1,404.5) / 0.48 = 6,225 um\ :sup:`2`
+   * - core
+     - 49.68 x 125.28 = 6,223.9 um\ :sup:`2`, 48.0%
+   * - die
+     - 51.84 x 127.44, a core margin of 1.08 (4 rows, 20 sites)
+
+The 48% is counted on the netlist that placement starts from, scan flip-flops
+and port buffers included. On the synthesized netlist alone the same core is
+44.9% full. The scan swap adds 84 um\ :sup:`2` (1,152 flip-flops at
+0.073 um\ :sup:`2` each), and a core sized on the synthesized netlist alone
+would start 3 points over its target.
+
+The width follows from the SRAM rows and from the die's aspect. Three SRAMs
+and one pin channel take 1.08 + 3 x 8.36 + 6.48 = 32.64 of the width, which
+leaves 18.1 for the logic east of the SRAMs. The height then follows from the
+utilization.
+
+SRAMs
+~~~~~
+
+The SRAMs stand in two rows of three, the upper row 2.16 below the core's
+north edge and the lower row 1.08 below it. In each row SRAM a is mirrored
+(MY) so that its pins face east, across a 6.48 channel, the pins of SRAM b
+(R0). SRAM c is mirrored again and stands back to back with b, its pins facing
+the logic east of the SRAMs. Bus b's SRAM is in row b / 3 and column b mod 3.
+The halo around every SRAM is 0.54, so the channel keeps 5.4 of rows for the
+read select and the hold buffers at the SRAM pins.
+
+Pins
+~~~~
+
+The south edge holds 182 pins: operand lanes 0 to 7, then for each result bus
+its ``res_valid`` bit and its ``res_data`` byte, then operand lanes 8 to 15,
+each in lane order from west to east. They stand five M5 tracks apart
+(0.24), over 43.7 in the middle of the edge, so that the top's ports can stand
+straight below them. Every other port is on the north edge on M5, with ``clk``
+in the middle.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - synthesized cells
+     - 38,377 cells, 6,571 registers, 5,366 um\ :sup:`2`
+   * - channel between slices
+     - 6.912 (4 x 1.728)
+   * - die width
+     - 3.456 + 8 x 51.84 + 7 x 6.912 + 3.456 = 470.016
+   * - band under the slices
+     - 2.7
+   * - north strip
+     - 40.5 (150 rows)
+   * - die height
+     - 2.16 + 2.7 + 127.44 + 40.5 + 2.16 = 174.96
+   * - aspect
+     - 470.016 / 174.96 = 2.69
+
+Each channel carries about 90 of the 626 south control pins on M5 and M7, two
+tracks apart, against 72 + 54 = 126 places. ``res_valid`` stands in the
+middle channel, between slices 3 and 4, because it reaches all eight slices.
+The band under the slices holds the buffers of the 1,408 south data ports
+straight below their slice pins. Without it the buffers were legalized into
+the strip, and a 2 um connection became a 250 um detour.
+
+The strip was first drawn 30.24 high. After placement it held
+7,980 um\ :sup:`2` of cells (57%), the placer's routing estimate put its top
+5% of bins at 1.58 times the horizontal capacity, and column registers spilled
+into the channels and the band, which left the worst path 532 ps short. At
+40.5 the same logic fills 42% (7,870 um\ :sup:`2`), the estimate falls to 1.30
+and the worst path to 120 ps short, with no repair of timing yet.
+
+The bumps stand 50 apart in 9 columns and 3 rows, centred on the die (columns
+from x = 35.0, rows from y = 37.48), VDD and VSS alternating along every row
+and column.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 20 30
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Use
+   * - slice
+     - M1, M2
+     - 0.018
+     - 0.54 (per net)
+     - cell rails
+   * - slice
+     - M5
+     - 0.12, 0.072 apart
+     - 4.32 (pair)
+     - straps, and the SRAMs' M4 bars
+   * - slice
+     - M6
+     - 0.288, 0.096 apart
+     - 4.32 (pair)
+     - straps and supply pins
+   * - top
+     - M1, M2, M5, M6
+     - as the slice
+     - as the slice
+     - strip, channels and band
+   * - top
+     - M7
+     - 0.544, 0.32 apart
+     - 8.64 (pair)
+     - onto the slices' M6 pins and the strip's grid
+   * - top
+     - M8, M9
+     - 1.6, 1.0 apart
+     - 50 (pair)
+     - mesh under the bump rows (M8) and columns (M9)
+
+The slice's M5 pairs start 2.7 from the core's west edge, which keeps every
+pair clear of the SRAM edges. A strap that only grazes an SRAM's supply bar
+gets no via. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 and the M8 to
+M9 vias 0.114, since the default arrays break the kit's via rules.
+
+The slice strap pitch was chosen at global route on the placed slice, with the
+M5 and M6 pitch moved together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Strap pitch
+     - Overflow (tracks)
+     - Signal usage
+     - Wire (um)
+   * - 2.16
+     - 62
+     - 32.1%
+     - 149,465
+   * - 4.32
+     - 23
+     - 29.3%
+     - 148,161
+   * - 8.64
+     - 13
+     - 27.1%
+     - 142,187
+
+At 4.32 the hardest bins sit at the SRAM pin channel, and the operand
+multiplexers route. Halving the pitch nearly triples the overflow, and
+doubling it halves the straps under the read and bypass multiplexers for a
+small gain. A placement density of 0.45 in place of 0.62 spreads the operand
+path towards its pins and lowers the overflow at 4.32 to 9 tracks, for the same
+slack, and is the one in use.
+
+The static drop of either grid has not been measured yet. The limits are
+0.6% of the supply for the slice and 1.8% for the top (see the power grid of
+the plan).

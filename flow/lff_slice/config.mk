@@ -1,0 +1,36 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = lff_slice
+export DESIGN_NICKNAME = lff_slice
+export SDC_FILE = $(PROJECT_DIR)/constraints/lff_slice.sdc
+export VIEWS_DIR ?= $(PROJECT_DIR)/build/views
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/fakeregfile_64x64_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/fakeregfile_64x64_fast.lib
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
+
+# floorplan
+export DIE_AREA = 0 0 51.84 127.44
+export CORE_AREA = 1.08 1.08 50.76 126.36
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_slice/macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_slice/pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/lff_slice/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.45
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,38 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export BUILD_DIR ?= $(PROJECT_DIR)/build
+
+export PLATFORM = asap7
+export DESIGN_NAME = lff_top
+export DESIGN_NICKNAME = lff_top
+export SDC_FILE = $(PROJECT_DIR)/constraints/lff_top.sdc
+
+# libraries, with the slice as a hardened block
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(BUILD_DIR)/lff_slice/lff_slice.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.fast.lib
+export GDS_ALLOW_EMPTY = lff_slice
+
+# floorplan
+export DIE_AREA = 0 0 470.016 174.96
+export CORE_AREA = 3.456 2.16 466.56 172.8
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_top/macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PDN_TCL = $(PROJECT_DIR)/flow/lff_top/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1

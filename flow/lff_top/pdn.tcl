@@ -1,0 +1,37 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strip and channel cells, M7 over everything, and an M8/M9 mesh under the 50 um bump rows and columns
+set bump_pitch 50.0
+set core [[ord::get_db_block] getCoreArea]
+set die [[ord::get_db_block] getDieArea]
+set columns [expr {int([$die dx] / 1000.0 / $bump_pitch)}]
+set rows [expr {int([$die dy] / 1000.0 / $bump_pitch)}]
+set first_column [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch) / 2}]
+set first_row [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2}]
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $bump_pitch \
+    -offset [expr {$first_row - 2.0 - [$core yMin] / 1000.0}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $bump_pitch \
+    -offset [expr {$first_column - 2.0 - [$core xMin] / 1000.0}]
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# default via arrays between M6 and M7 break the V6 spacing rule
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# default via arrays between M8 and M9 break the GDS wire rules
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slices: their M6 supply pins meet the M7 straps
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells lff_slice -halo {0.54 0.54 0.54 0.54}
+# default via arrays between M6 and M7 break the V6 spacing rule
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
