@@ -144,3 +144,32 @@ $(TOP)/timing.%.rpt: $(TOP_RESULTS)/3_5_place_dp.odb constraints/lff_top.%.sdc c
 	@DESIGN_DB=$< SDC=constraints/lff_top.$*.sdc LIBERTY="$(TOP_SLOW_LIBERTY)" $(ROUTER_RUN) flow/placed_timing.tcl > $@.log 2>&1
 	mv $@.log $@
 	@grep "^timing:" $@
+
+# equivalence of the placed slice with its RTL
+.PHONY: equiv-slice floorplan-check-slice early early-slice early-top function ci
+
+$(SLICE)/placed.v: $(SLICE_RESULTS)/3_3_place_gp.odb flow/placed_netlist.tcl
+	DESIGN_DB=$< NETLIST=$@ $(ROUTER_RUN) flow/placed_netlist.tcl > $(SLICE)/placed_netlist.log 2>&1
+
+equiv-slice: $(SLICE)/placed.v $(RTL) tools/equiv.sh $(SRAM_SLOW)
+	LIBERTY="$(SLOW_LIBERTY)" RTL="$(RTL)" THREADS=$(THREADS) tools/equiv.sh lff_slice $< $(SLICE)/equiv
+
+# floorplan and scan targets of the placed slice
+floorplan-check-slice: $(SLICE)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level slice --def $< --config flow/lff_slice/config.mk --lef $(KIT_LEF)
+
+# sign-off's early checks: the slice on its placement, the top on its netlist
+early: early-slice early-top
+
+early-slice: $(SLICE)/placed.def
+	signoff run signoff/lff_slice.toml --early $< -j $(THREADS)
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/lff_top.toml --early $< -j $(THREADS)
+
+# lock, design, testbench and mutants on the RTL
+function:
+	signoff run signoff/lff_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lff_top.function
+	signoff run signoff/lff_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/lff_slice.function
+
+ci: function place-slice floorplan-check-slice equiv-slice early

@@ -2,9 +2,44 @@ include = "signoff/lff_slice.limits.toml"
 design = "designs/lff_slice.json"
 
 [files]
-synth = "build/lff_slice/results/1_synth.v"
-def = "build/lff_slice/results/6_final.def"
-gds = "build/lff_slice/results/6_final.gds"
+synth = "build/lff_slice/synth.v"
+def = "build/lff_slice/final.def"
+gds = "build/lff_slice/final.gds"
+
+# slice port budgets, derived from the top's timing in the slice budget table
+[[timing.port]]
+name = ["res_data*"]
+input_pct = [0.0, 48.0]
+
+[[timing.port]]
+name = ["res_valid*"]
+input_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["opnd_data*"]
+output_pct = [0.0, 48.0]
+
+[[timing.port]]
+name = ["rp_rbyte*", "bist_fail*"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[mode]]
 name = "func"

@@ -2,9 +2,61 @@ include = "signoff/lff_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/lff_top/results/1_synth.v"
-def = "build/lff_top/results/6_final.def"
-gds = "build/lff_top/results/6_final.gds"
+synth = "build/lff_top/synth.v"
+def = "build/lff_top/final.def"
+gds = "build/lff_top/final.gds"
+
+# scan shift keeps the functional port shares at its slower clock
+[[timing.port]]
+name = ["disp_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["ret_*", "flush_*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["opnd_*"]
+modes = ["shift"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["rp_*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# ports that the specification does not budget, held to the shares of their neighbours
+[[timing.port]]
+name = ["rst_n"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["core_ready"]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["tms", "tdi"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["tdo"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+input_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 20.0]
 
 [[mode]]
 name = "func"
@@ -20,9 +72,9 @@ sdc = ["constraints/lff_top.shift.sdc"]
 
 [[macro]]
 name = "lff_slice"
-lef = "build/lff_slice/views/lff_slice.lef"
-gds = "build/lff_slice/results/6_final.gds"
-lib = { slow = "build/lff_slice/views/lff_slice_slow.lib", typical = "build/lff_slice/views/lff_slice_typical.lib", fast = "build/lff_slice/views/lff_slice_fast.lib" }
+lef = "build/lff_slice/lff_slice.lef"
+gds = "build/lff_slice/final.gds"
+lib = { slow = "build/lff_slice/lff_slice.slow.lib", typical = "build/lff_slice/lff_slice.typical.lib", fast = "build/lff_slice/lff_slice.fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
