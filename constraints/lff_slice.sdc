@@ -45,6 +45,10 @@ set from_strip [get_ports {
 set_input_delay {*}$core -max [expr {0.25 * $core_period}] $from_strip
 set_input_delay {*}$core -min 0 $from_strip
 
+# late bypass select, from the top's cycle C compare of the newest result age
+set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports byp_late]
+set_input_delay {*}$core -min 0 [get_ports byp_late]
+
 # result bus, straight from the top's south ports
 set_input_delay {*}$core -max [expr {0.48 * $core_period}] [get_ports res_data]
 set_input_delay {*}$core -min 0 [get_ports res_data]

@@ -48,8 +48,9 @@ ROB tags are 9 bits wide and are shared by both threads. The row of a tag is
 ``tag[8:3]`` and its entry (lane) within the row is ``tag[2:0]``. Slice s
 holds byte s of every register and every result.
 
-``BYPASS_DEPTH`` (D) is a constant of the package ``lff_pkg`` and is 2, 3 or
-4. The visibility edge of a read registered at Q0 is V = Q0 + D - 2.
+``BYPASS_DEPTH`` (D) is a constant of the package ``lff_pkg``. It may be 2, 3
+or 4, and the design is built with D = 4. The visibility edge of a read
+registered at Q0 is V = Q0 + D - 2, which is Q0 + 2 at D = 4.
 
 Ports
 -----
@@ -818,10 +819,10 @@ Slice ports
 
 ``lff_slice`` is hardened once and placed eight times as ``u_slice0`` (byte 0,
 west) to ``u_slice7`` (byte 7, east). Every copy is identical. Its ports are
-on ``clk``, and every input except ``res_valid`` and ``res_data`` is driven by
-a register in the top, with a copy for each slice where the value depends on
-the slice. "Next edge" is the edge that ends the cycle in which the input is
-driven.
+on ``clk``, and every input except ``res_valid``, ``res_data`` and ``byp_late``
+is driven by a register in the top, with a copy for each slice where the value
+depends on the slice. "Next edge" is the edge that ends the cycle in which the
+input is driven.
 
 .. list-table::
    :header-rows: 1
@@ -990,8 +991,16 @@ driven.
      - 80
      - north
      - 5-bit select of lane i, driven in cycle C: 0 takes the future-file byte,
-       1 + 6a + b takes the result of age a (0 for Q0-1 up to D-1 for V) on
-       bus b
+       1 + 6a + b takes the result of age a on bus b, with a from 0 (Q0-1) up
+       to D-1 at D = 2 or 3 and up to 2 (Q1) at D = 4
+   * - ``byp_late``
+     - in
+     - 96
+     - north
+     - bit 6i + b set: lane i takes the stage 0 byte of bus b (the result of
+       age Q2) in place of the byte that ``byp_sel`` selects. At most one bit
+       of a lane is set. Driven in cycle C straight from the top's tag compare,
+       and held at 0 at D = 2 or 3
    * - ``opnd_data``
      - out
      - 128

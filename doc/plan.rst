@@ -32,10 +32,12 @@ Slice 0 therefore follows field 0, slice 1 field 1 and slices 2 to 7 field 2.
 
 The package ``lff_pkg`` holds the widths and the sizing parameter
 ``BYPASS_DEPTH`` (D). D is the number of result ages forwarded to a read after
-the future file has been read, and it may be 2, 3 or 4. It is planned at 3.
-The first synthesis sets it to the value that brings the whole design nearest
-190,000 cells, and the run records keep that count. Every module takes D from
-the package, so every slice copy is identical.
+the future file has been read, and it may be 2, 3 or 4. The first synthesis of
+both levels counted about 112,600 cells in all at D = 2, 119,300 at D = 3 and
+124,000 at D = 4. D is therefore 4, the value nearest the planned 190,000
+cells, and a read registered at Q0 forwards the results registered up to
+V = Q0 + 2. Every module takes D from the package, so every slice copy is
+identical.
 
 Units
 -----
@@ -170,13 +172,16 @@ A read registered at Q0 gives a registered operand at Q3.
    * - B (Q1 to Q2)
      - compares every pending tag with the result tags of ages Q0-1 to V
        (for D = 4, ages Q0-1 to Q1), and registers the selects at Q2, one copy
-       per slice column
+       per slice column. For D = 4 also qualifies the result that arrives at
+       Q2 from the result ports
      - holds the byte
    * - C (Q2 to Q3)
-     - for D = 4 compares the age Q2 and corrects the select. Registers
-       ``opnd_valid``, ``opnd_ready``, ``opnd_owed`` and ``opnd_tag`` at Q3
-     - ``byp_sel`` picks the future-file byte or one result stage byte,
-       registered at Q3 as ``opnd_data``
+     - for D = 4 compares the tag of the age Q2 result and drives the hits to
+       the slices as ``byp_late``. Registers ``opnd_valid``, ``opnd_ready``,
+       ``opnd_owed`` and ``opnd_tag`` at Q3
+     - ``byp_sel`` picks the future-file byte or one result stage byte early
+       in the cycle, a ``byp_late`` bit replaces it with a stage 0 byte, and
+       the byte is registered at Q3 as ``opnd_data``
 
 The future file read in cycle A holds every result registered at Q0-2 or
 earlier. The read then forwards the results registered from Q0-1 up to the
@@ -193,7 +198,21 @@ to V and from the result bus after that.
 
 During cycle C result stage k holds the result registered at Q2-k, so the age
 a (registered at Q0-1+a) is in stage 3-a. Four stages serve every depth. The
-select is ``1 + 6a + b`` for age a on bus b and 0 for the future-file byte.
+select ``byp_sel`` is ``1 + 6a + b`` for age a on bus b and 0 for the
+future-file byte. At D = 4 it codes only the ages up to Q1, and the age Q2,
+which is in stage 0, is selected by bit ``6i + b`` of ``byp_late`` for lane i.
+
+At D = 4 the result of age Q2 is registered at Q2, the edge that starts cycle
+C, so its compare cannot move into cycle B. Everything that does not depend on
+its tag is prepared in cycle B instead: the owed bits left after the earlier
+ages, and for each bus and field whether the arriving result is valid, has a
+destination, belongs to the group's thread and writes the field. The tag is
+registered at Q2 in one copy for each field class, beside that class's
+compare logic, and cycle C compares only the 9-bit tag. The hits go to the
+slices unregistered, field 0 to slice 0, field 1 to slice 1 and field 2 to
+slices 2 to 7. In the slice ``byp_late`` passes only the and-or in front of
+the operand register, while the early select from ``byp_sel`` is decoded at
+the start of the cycle.
 
 Each field has its own owed bit and producer tag. A reader of RAX whose field 0
 is owed by a younger ``mov al`` and whose fields 1 and 2 are owed by an older
@@ -410,32 +429,68 @@ Scan
 Every flip-flop outside the SRAMs is on a scan chain, and chains are formed by
 clock domain. The flow swaps the flip-flops for scan flip-flops after the
 floorplan and stitches the chains by location after the first global
-placement. Until then ``scan_out`` is tied low in the RTL of both levels.
+placement. The RTL of both levels ties ``scan_out`` low, and the stitch
+replaces each tie by the last flip-flop of its chain. The chains of a slice
+pass through the top unchanged, from ``scan_in[4s+c]`` to the slice's
+``scan_in[c]`` and from its ``scan_out[c]`` to ``scan_out[4s+c]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 24 20 20 20 16
 
    * - Chains
-     - Count
-     - Balance
-   * - each slice, ``clk``
-     - 4
-     - lengths within one flip-flop of each other
+     - Ports
+     - Flip-flops
+     - Shift cycles
+     - Inverted
+   * - slice s, ``clk``
+     - 4s to 4s+3
+     - 288
+     - 288
+     - no
    * - top, ``clk``
-     - 4
-     - lengths within one flip-flop of each other
+     - 32 to 34
+     - 1,688
+     - 1,688
+     - no
+   * - top, ``clk``
+     - 35
+     - 1,689
+     - 1,689
+     - yes
    * - top, ``rp_clk``
-     - 1
-     -
+     - 36
+     - 141
+     - 141
+     - yes
    * - top, ``tck``
-     - 1
-     -
+     - 37
+     - 65
+     - 64
+     - yes
 
-That gives 38 chains at the top ports. Chain lengths follow from the flip-flop
-counts of the first synthesis and are recorded in the run records. In scan,
-``test_mode`` holds the SRAM enables low, and every clock gate takes
-``scan_en`` on its test enable. ``scan_en`` gets its own buffer tree.
+The lengths are those of the design at D = 4, and the chains of one
+clock must stay within one flip-flop of each other. Each clock's flip-flops
+are split from west to east into as many regions of equal count as the clock
+has chains, and each region is ordered in a serpentine of lanes along its
+longer side.
+
+The kit's scan flip-flop (``SDFH``) has only an inverted output, so every stage
+inverts and a chain of odd length returns its input inverted. The TAP's
+asynchronously cleared flip-flops (``DFFASRHQNx1``) have no scan twin. Each
+gets a multiplexer in front of D, selected by ``scan_en``, and goes on the
+``tck`` chain. The kit has no multiplexer cell, so it is an ``AO22`` fed with
+``scan_en`` and its complement. The TDO flip-flop runs on the falling edge of
+``tck`` and stands last on its chain, where it adds an inversion but no shift
+cycle. No chain may end on the first stage of a synchronizer, because the
+crossing check would then see that stage drive a port.
+
+In scan, ``test_mode`` holds the SRAM enables low and the TAP out of reset, and
+every clock gate takes ``scan_en`` on its test enable. ``scan_en`` gets its own
+buffer tree. Every chain is flushed in a gate-level simulation of the placed
+netlists of both levels (``make scan-sim``) with ``scan_en`` and ``test_mode``
+high, where a random pattern must come out after the chain's shift cycles with
+the chain's polarity.
 
 Clock gating
 ------------
@@ -619,6 +674,10 @@ Timing across the boundary
    * - cycle-C select, strip register to the bypass multiplexer
      - 1.111 ns - 33 ps = 1,078 ps for about 140 um down the column, the
        multiplexer and the operand register's setup.
+   * - age Q2 select (D = 4), tag copy in the strip to the operand register
+     - The same 1,078 ps for the 9-bit compare, the fan-out to the columns of
+       its field class, the same trip down the column, one and-or and the
+       operand register's setup.
    * - retire read, SRAM to the architectural file
      - The typical 218 ps read with its 10% derate takes 240 ps, which leaves
        838 ps for the six-to-one select, the eight-port write and setup. The
@@ -628,7 +687,8 @@ Timing across the boundary
 
 Write enables and selects that go to all eight slices come from one register
 copy per column, placed in the strip above the column, to keep their fanout
-and wire short. The SRAM inputs have 50 ps of hold in the typical view, so
+and wire short. ``byp_late`` is the exception, because it carries the compare
+of cycle C itself. The SRAM inputs have 50 ps of hold in the typical view, so
 hold buffers are expected at the SRAM pins.
 
 Power grid

@@ -31,6 +31,13 @@ Budgets
        north pins
      - clock to output, one buffer and the wire, skew between the two trees
      - 25% (278 ps)
+   * - ``byp_late``
+     - in
+     - the cycle C compare of the newest forwarded age against the owed tags,
+       a copy of each bus's result tag for each field class, fanned out to the
+       columns of its field class
+     - clock to output, a 9-bit compare and the fan-out to six columns
+     - 55% (611 ps)
    * - ``res_data``
      - in
      - the top's ``res_data`` port straight below the pin, through its port
@@ -77,6 +84,11 @@ The control inputs leave the slice 75% of the cycle because the cycle-C select
 ``byp_sel`` and the cycle-A read address ``rd_reg`` both cross the slice from
 its north pins to the operand path at its south edge, about 110 um, before a
 multiplexer and a register.
+
+``byp_late`` carries the compare of cycle C itself, so the top keeps more than
+half of the cycle. In the slice it passes two gates of AND-OR in front of the
+operand register, because the older ages are already selected from ``byp_sel``
+earlier in the cycle.
 
 ``res_valid`` enables result stage 0 through a clock gate next to the south
 pins. Its budget leaves the slice about 350 ps for the gate's enable, which the

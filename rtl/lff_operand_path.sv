@@ -8,12 +8,14 @@ module lff_operand_path
   input  logic                                     rd_thread,
   input  logic [SOURCES*REG_BITS-1:0]              rd_reg,
   input  logic [THREADS-1:0][REGS-1:0][7:0]        file_data,
-  input  logic [BYPASS_DEPTH-1:0][BUSES-1:0][7:0]  age_data,
+  input  logic [EARLY_AGES-1:0][BUSES-1:0][7:0]    age_data,
+  input  logic [BUSES-1:0][7:0]                    late_data,
   input  logic [SOURCES*SEL_BITS-1:0]              byp_sel,
+  input  logic [SOURCES*BUSES-1:0]                 byp_late,
   output logic [SOURCES*8-1:0]                     opnd_data
 );
 
-  localparam int CODES = 1 + BUSES * BYPASS_DEPTH;
+  localparam int CODES = 1 + BUSES * EARLY_AGES;
 
   logic [SOURCES-1:0] valid_b;
   logic [SOURCES-1:0] valid_c;
@@ -33,8 +35,10 @@ module lff_operand_path
     logic [REG_BITS-1:0] read_reg;
     logic [SEL_BITS-1:0] select;
     logic [CODES-1:0]    pick;
+    logic [BUSES-1:0]    late;
     logic [7:0]          read_byte;
     logic [7:0]          hold_byte;
+    logic [7:0]          early_byte;
     logic [7:0]          bypass_byte;
     logic [7:0]          operand_byte;
     logic                read_gated_clk;
@@ -43,6 +47,7 @@ module lff_operand_path
 
     assign read_reg = rd_reg[REG_BITS*i +: REG_BITS];
     assign select = byp_sel[SEL_BITS*i +: SEL_BITS];
+    assign late = byp_late[BUSES*i +: BUSES];
 
     // future-file read in cycle A
     lff_clock_gate u_read_clock_gate (
@@ -68,17 +73,25 @@ module lff_operand_path
       hold_byte <= read_byte;
     end
 
-    // bypass select in cycle C
+    // early select in cycle C
     for (genvar code = 0; code < CODES; code++) begin : g_code
       assign pick[code] = (select == SEL_BITS'(code));
     end
 
     always_comb begin
-      bypass_byte = {8{pick[0]}} & hold_byte;
-      for (int a = 0; a < BYPASS_DEPTH; a++) begin
+      early_byte = {8{pick[0]}} & hold_byte;
+      for (int a = 0; a < EARLY_AGES; a++) begin
         for (int b = 0; b < BUSES; b++) begin
-          bypass_byte = bypass_byte | ({8{pick[1 + BUSES*a + b]}} & age_data[a][b]);
+          early_byte = early_byte | ({8{pick[1 + BUSES*a + b]}} & age_data[a][b]);
         end
+      end
+    end
+
+    // byp_late comes from the top's compare late in cycle C, so it passes only this and-or
+    always_comb begin
+      bypass_byte = {8{~|late}} & early_byte;
+      for (int b = 0; b < BUSES; b++) begin
+        bypass_byte = bypass_byte | ({8{late[b]}} & late_data[b]);
       end
     end
 

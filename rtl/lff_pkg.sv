@@ -1,7 +1,9 @@
 package lff_pkg;
 
   // sizing
-  localparam int BYPASS_DEPTH = 3;
+  localparam int BYPASS_DEPTH = 4;
+  // ages coded on byp_sel (depth 4 selects its last age by byp_late)
+  localparam int EARLY_AGES = (BYPASS_DEPTH > 3) ? 3 : BYPASS_DEPTH;
 
   // machine shape
   localparam int THREADS = 2;

@@ -13,6 +13,11 @@ module lff_read_control
   input  logic [SOURCES-1:0]                                        disp_src_valid,
   input  logic [SOURCES*REG_BITS-1:0]                               disp_src_reg,
   input  logic [SOURCES*FIELDS-1:0]                                 disp_src_fields,
+  input  logic [BUSES-1:0]                                          res_valid,
+  input  logic [BUSES-1:0]                                          res_thread,
+  input  logic [BUSES-1:0]                                          res_dst_valid,
+  input  logic [BUSES*FIELDS-1:0]                                   res_dst_fields,
+  input  logic [BUSES*TAG_BITS-1:0]                                 res_tag,
   output logic                                                      group_valid,
   output logic                                                      group_thread,
   output logic [UOPS*TAG_BITS-1:0]                                  group_tag,
@@ -29,14 +34,12 @@ module lff_read_control
   output logic [SLICES-1:0]                                         column_rd_thread,
   output logic [SLICES-1:0][SOURCES*REG_BITS-1:0]                   column_rd_reg,
   output logic [SLICES-1:0][SOURCES*SEL_BITS-1:0]                   column_byp_sel,
+  output logic [SLICES-1:0][SOURCES*BUSES-1:0]                      column_byp_late,
   output logic [SOURCES-1:0]                                        opnd_valid,
   output logic [SOURCES-1:0]                                        opnd_ready,
   output logic [SOURCES*FIELDS-1:0]                                 opnd_owed,
   output logic [SOURCES*FIELDS*TAG_BITS-1:0]                        opnd_tag
 );
-
-  // ages compared in cycle B, counted from Q0-1 (depth 4 compares its last age in cycle C)
-  localparam int EARLY_AGES = (BYPASS_DEPTH > 3) ? 3 : BYPASS_DEPTH;
 
   logic                          disp_clk;
   logic                          group_valid_q;
@@ -237,44 +240,53 @@ module lff_read_control
   end
 
   // cycle C: the youngest age at depth 4
-  logic [SOURCES-1:0][FIELDS-1:0]               late_forward;
-  logic [SOURCES-1:0][FIELDS-1:0][SEL_BITS-1:0] late_sel;
+  logic [SOURCES-1:0][FIELDS-1:0][BUSES-1:0] late_hit;
 
   if (BYPASS_DEPTH > 3) begin : late_compare
-    logic                         thread_q2;
-    logic [BUSES-1:0][FIELDS-1:0] late_qualify;
+    logic [FIELDS-1:0][BUSES-1:0]               late_candidate;
+    logic [FIELDS-1:0][BUSES-1:0][TAG_BITS-1:0] late_tag;
 
+    // the result registered at Q2 is qualified from the result ports in cycle B, so cycle C compares only its tag
     always_ff @(posedge b_clk) begin
-      thread_q2 <= thread_q1;
+      for (int f = 0; f < FIELDS; f++) begin
+        for (int b = 0; b < BUSES; b++) begin
+          late_candidate[f][b] <= res_valid[b] && res_dst_valid[b] && !reset && res_thread[b] == thread_q1 && res_dst_fields[FIELDS*b + f];
+        end
+      end
     end
 
+    // result tag at Q2, one copy for each field class
     for (genvar b = 0; b < BUSES; b++) begin : late_bus
-      for (genvar f = 0; f < FIELDS; f++) begin : late_field
-        assign late_qualify[b][f] = stage_live[0][b] && stage_thread[0][b] == thread_q2 && stage_fields[0][b][f];
+      logic                            tag_clk;
+      logic [FIELDS-1:0][TAG_BITS-1:0] tag_copy;
+
+      lff_clock_gate u_tag_gate (
+        .clk        (clk),
+        .enable     (res_valid[b]),
+        .test_enable(scan_en),
+        .gated_clk  (tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        for (int f = 0; f < FIELDS; f++) begin
+          tag_copy[f] <= res_tag[TAG_BITS*b +: TAG_BITS];
+        end
+      end
+
+      for (genvar f = 0; f < FIELDS; f++) begin : field_copy
+        assign late_tag[f][b] = tag_copy[f];
       end
     end
 
     for (genvar i = 0; i < SOURCES; i++) begin : source_late
       for (genvar f = 0; f < FIELDS; f++) begin : field_late
-        logic [BUSES-1:0] hit;
-
         for (genvar b = 0; b < BUSES; b++) begin : bus_hit
-          assign hit[b] = owed_q2[i][f] && late_qualify[b][f] && tag_q2[i][f] == stage_tag[0][b];
+          assign late_hit[i][f][b] = owed_q2[i][f] && late_candidate[f][b] && tag_q2[i][f] == late_tag[f][b];
         end
-
-        always_comb begin
-          late_sel[i][f] = '0;
-          for (int b = 0; b < BUSES; b++) begin
-            late_sel[i][f] = late_sel[i][f] | (hit[b] ? SEL_BITS'(1 + BUSES*EARLY_AGES + b) : '0);
-          end
-        end
-
-        assign late_forward[i][f] = |hit;
       end
     end
   end else begin : no_late_compare
-    assign late_forward = '0;
-    assign late_sel = '0;
+    assign late_hit = '0;
   end
 
   // Q3 operand status
@@ -286,7 +298,9 @@ module lff_read_control
     logic [FIELDS-1:0]              owed_q3;
     logic [FIELDS*TAG_BITS-1:0]     tag_q3;
 
-    assign owed_final = owed_q2[i] & ~late_forward[i];
+    for (genvar f = 0; f < FIELDS; f++) begin : field_owed
+      assign owed_final[f] = owed_q2[i][f] && !(|late_hit[i][f]);
+    end
 
     lff_clock_gate u_gate (
       .clk        (clk),
@@ -362,8 +376,11 @@ module lff_read_control
     assign column_rd_thread[s] = rd_thread_q;
     assign column_rd_reg[s] = rd_reg_q;
 
-    for (genvar i = 0; i < SOURCES; i++) begin : lane_sel
-      assign column_byp_sel[s][SEL_BITS*i +: SEL_BITS] = byp_sel_q[SEL_BITS*i +: SEL_BITS] | late_sel[i][FIELD];
+    assign column_byp_sel[s] = byp_sel_q;
+
+    // the late select goes to the slice straight from the compare
+    for (genvar i = 0; i < SOURCES; i++) begin : lane_late
+      assign column_byp_late[s][BUSES*i +: BUSES] = late_hit[i][FIELD];
     end
   end
 

@@ -33,6 +33,7 @@ module lff_slice
   input  logic                          rd_thread,
   input  logic [SOURCES*REG_BITS-1:0]   rd_reg,
   input  logic [SOURCES*SEL_BITS-1:0]   byp_sel,
+  input  logic [SOURCES*BUSES-1:0]      byp_late,
   output logic [SOURCES*8-1:0]          opnd_data,
   input  logic                          bist_active,
   input  logic                          bist_wdata,
@@ -43,7 +44,7 @@ module lff_slice
 );
 
   logic [RESULT_STAGES-1:0][BUSES-1:0][7:0] stage_data;
-  logic [BYPASS_DEPTH-1:0][BUSES-1:0][7:0]  age_data;
+  logic [EARLY_AGES-1:0][BUSES-1:0][7:0]    age_data;
   logic [THREADS-1:0][REGS-1:0][7:0]        future_data;
   logic [THREADS-1:0][REGS-1:0][7:0]        arch_data;
   logic [ENTRIES-1:0][7:0]                  retire_data;
@@ -61,7 +62,7 @@ module lff_slice
   );
 
   // age 0 is the oldest forwarded result, held in the last stage
-  for (genvar a = 0; a < BYPASS_DEPTH; a++) begin : g_age
+  for (genvar a = 0; a < EARLY_AGES; a++) begin : g_age
     assign age_data[a] = stage_data[RESULT_STAGES-1-a];
   end
 
@@ -92,7 +93,9 @@ module lff_slice
     .rd_reg   (rd_reg),
     .file_data(future_data),
     .age_data (age_data),
+    .late_data(stage_data[0]),
     .byp_sel  (byp_sel),
+    .byp_late (byp_late),
     .opnd_data(opnd_data)
   );
 

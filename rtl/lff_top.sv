@@ -97,6 +97,7 @@ module lff_top
   logic [SLICES-1:0]                                     column_rd_thread;
   logic [SLICES-1:0][SOURCES*REG_BITS-1:0]               column_rd_reg;
   logic [SLICES-1:0][SOURCES*SEL_BITS-1:0]               column_byp_sel;
+  logic [SLICES-1:0][SOURCES*BUSES-1:0]                  column_byp_late;
   logic [SLICES-1:0][BUSES-1:0]                          column_ff_we;
   logic [SLICES-1:0][BUSES-1:0]                          column_ff_thread;
   logic [SLICES-1:0][BUSES*REG_BITS-1:0]                 column_ff_reg;
@@ -175,6 +176,11 @@ module lff_top
     .disp_src_valid  (disp_src_valid),
     .disp_src_reg    (disp_src_reg),
     .disp_src_fields (disp_src_fields),
+    .res_valid       (res_valid),
+    .res_thread      (res_thread),
+    .res_dst_valid   (res_dst_valid),
+    .res_dst_fields  (res_dst_fields),
+    .res_tag         (res_tag),
     .group_valid     (group_valid),
     .group_thread    (group_thread),
     .group_tag       (group_tag),
@@ -191,6 +197,7 @@ module lff_top
     .column_rd_thread(column_rd_thread),
     .column_rd_reg   (column_rd_reg),
     .column_byp_sel  (column_byp_sel),
+    .column_byp_late (column_byp_late),
     .opnd_valid      (opnd_valid),
     .opnd_ready      (opnd_ready),
     .opnd_owed       (opnd_owed),
@@ -368,6 +375,7 @@ module lff_top
     .rd_thread  (column_rd_thread[0]),
     .rd_reg     (column_rd_reg[0]),
     .byp_sel    (column_byp_sel[0]),
+    .byp_late   (column_byp_late[0]),
     .opnd_data  (slice_opnd_data[0]),
     .bist_active(column_bist_active[0]),
     .bist_wdata (column_bist_wdata[0]),
@@ -410,6 +418,7 @@ module lff_top
     .rd_thread  (column_rd_thread[1]),
     .rd_reg     (column_rd_reg[1]),
     .byp_sel    (column_byp_sel[1]),
+    .byp_late   (column_byp_late[1]),
     .opnd_data  (slice_opnd_data[1]),
     .bist_active(column_bist_active[1]),
     .bist_wdata (column_bist_wdata[1]),
@@ -452,6 +461,7 @@ module lff_top
     .rd_thread  (column_rd_thread[2]),
     .rd_reg     (column_rd_reg[2]),
     .byp_sel    (column_byp_sel[2]),
+    .byp_late   (column_byp_late[2]),
     .opnd_data  (slice_opnd_data[2]),
     .bist_active(column_bist_active[2]),
     .bist_wdata (column_bist_wdata[2]),
@@ -494,6 +504,7 @@ module lff_top
     .rd_thread  (column_rd_thread[3]),
     .rd_reg     (column_rd_reg[3]),
     .byp_sel    (column_byp_sel[3]),
+    .byp_late   (column_byp_late[3]),
     .opnd_data  (slice_opnd_data[3]),
     .bist_active(column_bist_active[3]),
     .bist_wdata (column_bist_wdata[3]),
@@ -536,6 +547,7 @@ module lff_top
     .rd_thread  (column_rd_thread[4]),
     .rd_reg     (column_rd_reg[4]),
     .byp_sel    (column_byp_sel[4]),
+    .byp_late   (column_byp_late[4]),
     .opnd_data  (slice_opnd_data[4]),
     .bist_active(column_bist_active[4]),
     .bist_wdata (column_bist_wdata[4]),
@@ -578,6 +590,7 @@ module lff_top
     .rd_thread  (column_rd_thread[5]),
     .rd_reg     (column_rd_reg[5]),
     .byp_sel    (column_byp_sel[5]),
+    .byp_late   (column_byp_late[5]),
     .opnd_data  (slice_opnd_data[5]),
     .bist_active(column_bist_active[5]),
     .bist_wdata (column_bist_wdata[5]),
@@ -620,6 +633,7 @@ module lff_top
     .rd_thread  (column_rd_thread[6]),
     .rd_reg     (column_rd_reg[6]),
     .byp_sel    (column_byp_sel[6]),
+    .byp_late   (column_byp_late[6]),
     .opnd_data  (slice_opnd_data[6]),
     .bist_active(column_bist_active[6]),
     .bist_wdata (column_bist_wdata[6]),
@@ -662,6 +676,7 @@ module lff_top
     .rd_thread  (column_rd_thread[7]),
     .rd_reg     (column_rd_reg[7]),
     .byp_sel    (column_byp_sel[7]),
+    .byp_late   (column_byp_late[7]),
     .opnd_data  (slice_opnd_data[7]),
     .bist_active(column_bist_active[7]),
     .bist_wdata (column_bist_wdata[7]),
