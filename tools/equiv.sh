@@ -7,8 +7,8 @@ netlist=$2
 mkdir -p "$3/in"
 folder=$(cd "$3" && pwd -P)
 
-# reference and candidate, one folder below the job
-cp "$netlist" "$folder/in/net.v"
+# reference and candidate, one folder below the job; the stitched scan outputs are left out of both
+sed -e '/^    scan_out,$/d' -e 's/^ output \[\(.*\)\] scan_out;/ wire [\1] scan_out;/' "$netlist" > "$folder/in/net.v"
 libraries=""
 listed=""
 for library in $LIBERTY; do
@@ -17,7 +17,7 @@ for library in $LIBERTY; do
     listed="$listed${listed:+, }'$real'"
 done
 # shellcheck disable=SC2086
-gatesyn ref --top "$top" $libraries --threads "${THREADS:-4}" \
+gatesyn ref --top "$top" $libraries --threads "${THREADS:-4}" --remove-port scan_out \
     --findings "$folder/findings.txt" -o "$folder/in/ref.v" $RTL > "$folder/ref.log" 2>&1 \
     || { tail -20 "$folder/ref.log"; exit 1; }
 

@@ -34,3 +34,7 @@ ORFS = $(MAKE) --no-print-directory --jobs=1 -f $(FLOW_HOME)/Makefile \
 
 # an own script in the router, its inputs in the environment
 ROUTER_RUN = $(ROUTER) -no_init -threads $(THREADS) -exit
+
+# gate-level simulation, with the timing of the kit's cell models off
+SIMULATOR := $(shell command -v poppy)
+SIMULATE = $(SIMULATOR) sim -nospecify
