@@ -173,3 +173,20 @@ function:
 	signoff run signoff/lff_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/lff_slice.function
 
 ci: function place-slice floorplan-check-slice equiv-slice early
+
+# scan shift through every chain of the placed netlists of both levels
+.PHONY: scan-sim
+SCAN_SIM = $(PYTHON) scripts/scan_sim.py --simulator "$(SIMULATE)" --platform $(PLATFORM_DIR) --model tb/lff_tb_pkg.sv --model model/fakeregfile_64x64.sv
+SLICE_CHAINS = $(FLOW_BUILD)/reports/asap7/lff_slice/base/scan_chains.rpt
+TOP_CHAINS = $(FLOW_BUILD)/reports/asap7/lff_top/base/scan_chains.rpt
+
+$(SLICE)/placed_dp.v: $(SLICE_RESULTS)/3_5_place_dp.odb flow/placed_netlist.tcl
+	DESIGN_DB=$< NETLIST=$@ $(ROUTER_RUN) flow/placed_netlist.tcl > $(SLICE)/placed_dp.log 2>&1
+
+$(TOP)/placed_dp.v: $(TOP_RESULTS)/3_5_place_dp.odb flow/placed_netlist.tcl
+	DESIGN_DB=$< NETLIST=$@ $(ROUTER_RUN) flow/placed_netlist.tcl > $(TOP)/placed_dp.log 2>&1
+
+scan-sim: $(SLICE)/placed_dp.v $(TOP)/placed_dp.v scripts/scan_sim.py
+	$(SCAN_SIM) --top lff_slice --netlist $(SLICE)/placed_dp.v --chains $(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_slice
+	$(SCAN_SIM) --top lff_top --netlist $(TOP)/placed_dp.v --netlist $(SLICE)/placed_dp.v --chains $(TOP_CHAINS) \
+		--block lff_slice=$(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_top

@@ -24,6 +24,10 @@ name = ["rp_rbyte*", "bist_fail*"]
 output_pct = [0.0, 60.0]
 
 [[timing.port]]
+name = ["byp_late*"]
+input_pct = [0.0, 55.0]
+
+[[timing.port]]
 name = ["scan_en", "test_mode"]
 input_pct = [0.0, 45.0]
 
@@ -63,3 +67,9 @@ lib = { slow = "build/views/fakeregfile_64x64_slow.lib", typical = "build/views/
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement; the RTL ties scan_out low, and the asynchronously cleared TAP flip-flops get a scan multiplexer on scan_en"

@@ -33,4 +33,6 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-3
 export SKIP_REPORT_METRICS = 1
