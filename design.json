@@ -60,6 +60,7 @@
   "bench": {
     "top": "lff_tb",
     "files": [
+      "tb/lff_tb_pkg.sv",
       "model/fakeregfile_64x64.sv",
       "model/lff_model.sv",
       "tb/lff_tb.sv"
@@ -86,6 +87,7 @@
   "spec": "doc/plan.rst",
   "model": "model/lff_model.sv",
   "macros": [
+    "lff_slice",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",

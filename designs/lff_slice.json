@@ -38,6 +38,7 @@
       "rtl/lff_bist.sv",
       "rtl/lff_tap.sv",
       "rtl/lff_top.sv",
+      "tb/lff_tb_pkg.sv",
       "model/fakeregfile_64x64.sv",
       "model/lff_model.sv",
       "tb/lff_tb.sv"

@@ -173,6 +173,8 @@ module lff_model
   logic bist_sync3 = 1'b0;
   int   bist_count = 0;
   logic bist_done_estimate = 1'b0;
+  logic bist_fault_run = 1'b0;
+  logic bist_fails_open = 1'b0;
 
   initial begin
     core_ready = 1'b0;
@@ -566,8 +568,11 @@ module lff_model
       bist_done_estimate <= 1'b0;
     end else if (bist_count > 0) begin
       bist_count <= bist_count - 1;
-      if (bist_count == 1)
+      if (bist_count == 1) begin
         bist_done_estimate <= 1'b1;
+        if (!bist_fault_run)
+          bist_fails_open <= 1'b0;
+      end
     end
 
     // a started bist leaves the rob undefined
@@ -575,6 +580,10 @@ module lff_model
       bist_count <= 6 * 64 + 16;
       bist_done_estimate <= 1'b0;
       bist_start_seen <= 1'b1;
+      // the fail flags are left to the testbench from a march with injected faults until a clean march ends
+      bist_fault_run <= lff_tb_pkg::fault_sites != '0;
+      if (lff_tb_pkg::fault_sites != '0)
+        bist_fails_open <= 1'b1;
       for (int b = 0; b < 6; b++)
         for (int w = 0; w < 64; w++)
           rob_alive[b][w] <= '0;
@@ -694,7 +703,7 @@ module lff_model
             end
             IR_BIST_STATUS: begin
               dr_shift <= {48'h0, bist_done_estimate};
-              dr_known <= {48'hffff_ffff_ffff, 1'b0};
+              dr_known <= {{48{!bist_fails_open}}, 1'b0};
               dr_length <= 6'd49;
             end
             default: begin

@@ -1502,16 +1502,22 @@ module lff_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // clk edges counted at the last capture-dr and update-dr
+  int tap_capture_edge = 0;
+  int tap_update_edge = 0;
+
   task automatic tap_dr(input logic [63:0] bits_in, input int length, output logic [63:0] bits_out);
     logic unused;
     bits_out = '0;
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_capture_edge = edges;
     for (int k = 0; k < length; k++)
       tap_step(k == length - 1, bits_in[k], bits_out[k]);
     tap_step(1'b1, 1'b0, unused);
     tap_step(1'b0, 1'b0, unused);
+    tap_update_edge = edges;
   endtask
 
   task automatic tap_read_idcode(input string name);
@@ -2134,37 +2140,110 @@ module lff_tb;
     drain();
   endtask
 
+  // stuck cell in every sram whose site bit is set
+  function automatic void inject_fault(input logic [47:0] sites, input int row, input int bit_index,
+                                       input logic value);
+    lff_tb_pkg::fault_sites = sites;
+    lff_tb_pkg::fault_row = 6'(row);
+    lff_tb_pkg::fault_bit = 6'(bit_index);
+    lff_tb_pkg::fault_value = value;
+  endfunction
+
+  // one march from a rising start bit, with a status read while it runs and one after done must be set
+  task automatic bist_march(input logic [47:0] expected, input string name, input bit hold = 1'b0);
+    logic done;
+    logic [47:0] fails;
+    int start;
+    tap_bist_start(1'b0);
+    tap_bist_start(1'b1);
+    start = tap_update_edge;
+
+    // the 384 steps cannot have ended, so done and the flags read 0
+    tap_bist_status(done, fails);
+    check(tap_capture_edge - start < 360, "bench: bist status read too late to see the march running");
+    check(done === 1'b0 && fails === '0,
+          $sformatf("%s: status while running: done %b, fail flags %h", name, done, fails));
+
+    // 400 edges for the march, then the synchronizers into clk and tck
+    tap_bist_status(done, fails);
+    check(tap_capture_edge - start >= 460, "bench: bist status read too early to expect done");
+    check(done === 1'b1, $sformatf("%s: done not set", name));
+    check(fails === expected, $sformatf("%s: fail flags %h, expected %h", name, fails, expected));
+    $display("checked %s: done %b, fail flags %h", name, done, fails);
+
+    // sticky over a falling start bit
+    tap_bist_start(1'b0);
+    if (hold) begin
+      tap_bist_status(done, fails);
+      check(done === 1'b1 && fails === expected, $sformatf("%s: status did not hold: done %b, fail flags %h",
+                                                            name, done, fails));
+    end
+  endtask
+
   task automatic test_bist();
     logic done;
     logic [47:0] fails;
-    int polls;
+    logic [47:0] diagonal;
+    int start;
     default_profile();
     traffic(1'b1, 1'b1);
     tick(150);
     drain();
     tap_reset();
+    check(lff_tb_pkg::sram_sites === '1,
+          $sformatf("fault injection: sram models found at sites %h, expected all 48", lff_tb_pkg::sram_sites));
     tap_bist_status(done, fails);
     check(done === 1'b0 && fails === '0, $sformatf("bist status before a start: done %b fails %h", done, fails));
 
-    // run the march with the core idle
-    tap_bist_start(1'b1);
-    polls = 0;
-    do begin
-      tap_bist_status(done, fails);
-      polls++;
-    end while (done !== 1'b1 && polls < 12);
-    check(done === 1'b1, "bist did not finish");
-    check(fails === '0, $sformatf("bist fail flags %h", fails));
-    $display("checked bist: done after %0d polls, fail flags %h", polls, fails);
-    tap_bist_status(done, fails);
-    check(done === 1'b1 && fails === '0, "bist status did not hold");
-    tap_bist_start(1'b0);
+    // stuck-at-1 in sram s mod 6 of every slice, seen by M1, then a clean march clears the flags
+    diagonal = '0;
+    for (int s = 0; s < SLICES; s++)
+      diagonal[6 * s + s % 6] = 1'b1;
+    inject_fault(diagonal, 5, 3, 1'b1);
+    bist_march(diagonal, "bist with stuck-at-1 cells", 1'b1);
+    inject_fault('0, 0, 0, 1'b0);
+    bist_march('0, "clean bist after a failing one");
 
-    // functional again after a reset
+    // stuck-at-0 in every other sram, in an odd lane near the top row, seen first by M3
+    inject_fault(~diagonal, 62, 61, 1'b0);
+    bist_march(~diagonal, "bist with stuck-at-0 cells");
+
+    // core reset in the middle of a march
+    inject_fault(diagonal, 5, 3, 1'b1);
+    tap_bist_start(1'b0);
+    tap_bist_start(1'b1);
+    start = tap_update_edge;
+    while (edges < start + 120)
+      tick();
     core_reset(8);
     wait_core_ready();
     tap_bist_status(done, fails);
-    check(done === 1'b0, "bist done survives a core reset");
+    check(done === 1'b0 && fails === '0,
+          $sformatf("bist status after a core reset in a march: done %b, fail flags %h", done, fails));
+
+    // the start bit is still high, which must not start a march after the reset
+    tick(500);
+    tap_bist_status(done, fails);
+    check(done === 1'b0 && fails === '0,
+          $sformatf("bist ran on after a core reset: done %b, fail flags %h", done, fails));
+    $display("checked bist stopped by a core reset: done %b, fail flags %h", done, fails);
+    inject_fault('0, 0, 0, 1'b0);
+    tap_bist_start(1'b0);
+
+    // functional again, with the register port checking the architectural file
+    traffic(1'b1, 1'b1);
+    fork
+      tick(300);
+      regport_background(12);
+    join
+    drain();
+    bist_march('0, "bist after a core reset");
+
+    // done cleared by a core reset
+    core_reset(8);
+    wait_core_ready();
+    tap_bist_status(done, fails);
+    check(done === 1'b0 && fails === '0, "bist status survives a core reset");
     traffic(1'b1, 1'b1);
     tick(300);
     drain();

@@ -1,9 +1,10 @@
 #!/bin/sh
-# usage: tb/run.sh [test ...]  (LFF_RTL=DIR builds against another copy of the design, LFF_NO_BUILD=1 reuses the last build)
+# usage: tb/run.sh [test ...]  (LFF_RTL=DIR builds against another copy of the design, LFF_BUILD=DIR builds elsewhere,
+# LFF_NO_BUILD=1 reuses the last build)
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/tb"
+build="${LFF_BUILD:-$root/build/tb}"
 rtl="${LFF_RTL:-$root/rtl}"
 jobs="${LFF_JOBS:-4}"
 mkdir -p "$build"
@@ -39,6 +40,7 @@ EOF
   for file in "$rtl"/*.sv; do
     [ "$(basename "$file")" = lff_pkg.sv ] || echo "$file"
   done
+  echo "$root/tb/lff_tb_pkg.sv"
   echo "$root/model/fakeregfile_64x64.sv"
   echo "$root/model/lff_model.sv"
   echo "$root/tb/lff_tb.sv"
