@@ -3,7 +3,11 @@ Loblolly-FF design review
 
 The plan review worked concrete cases through the plan before design work
 began and reported each fault with its failing case. The plan was then fixed
-as below. The second review covered later changes to the architecture in the same way.
+as below. The second review covered later changes to the architecture in the
+same way. A review of the plan's later changes (per-field owed bits and tags,
+``core_ready``, the BIST start bit, depth 4 with the one-hot ``byp_late``, the
+taller north strip, the scaled SRAM views and the register-port timing) found
+the cases of the last table, some of which are still open.
 
 Tests are named by the testbench's runs (``+test=NAME``). Assertions named
 below are active in every run.
@@ -185,3 +189,102 @@ Second review
        transfers are sent only while it is high.
      - ``reset_core`` (a transfer in the first cycle after ``core_ready``
        rises)
+
+Review of the changes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - How it was settled
+     - Covered by
+   * - T1
+     - critical
+     - The per-column select and enable copies were gated by the valid of the
+       operation they carry. A gated ``copy_valid`` or ``ff_we`` keeps its
+       value after its cycle, so the copy or the future-file write repeats at
+       every later edge.
+     - The single-cycle enables and valid bits (``ff_we``, ``sram_we``,
+       ``sram_re``, ``ret_we``, ``copy_valid``, ``rd_valid`` and the like) run
+       free and fall in the next cycle. Only their data fields are gated.
+       ``byp_late`` has no register and acts only on operand registers clocked
+       by the lane valid of cycle C.
+     - ``flush``, ``random``
+   * - T2
+     - major
+     - The operand-status registers are gated by the lane valid, so they are
+       never clocked between power-up and the first read, and
+       ``opnd_ready``, ``opnd_owed`` and ``opnd_tag`` stay unknown through the
+       reset.
+     - The gate enable of every bank with a reset value includes the core
+       reset, as the plan states in section Clock gating.
+     - ``reset_core`` in four-state simulation
+   * - T3
+     - major
+     - After a served register-port read, a short ``rst_n`` pulse clears done
+       while ``rp_req`` is still high. The core side makes the access a second
+       time, and the done of that access can give a spurious ``rp_ack`` to the
+       next request.
+     - Open, because the fix is not built. It keeps the served state through a
+       core reset while the request is high and makes after the reset only an
+       access not yet made. The interface specification states today's
+       outcome as a known fault.
+     - none until the fix is built
+   * - T4
+     - major
+     - The field 0 and field 1 compare logic may be too dense for the one
+       column of strip above slice 0 and slice 1.
+     - Open until the top is placed. Density and timing above those columns
+       are measured in the top's placement records. If either falls short, the
+       field 0 and field 1 compares are spread over several columns.
+     - placement of the top
+   * - T5
+     - major
+     - ``core_ready`` falls at the edge at which the internal reset starts, so
+       a distant sender cannot lower its valid in time.
+     - Open. The rule that valids are sent only while ``core_ready`` was high
+       before the edge stands. A relaxation, under which transfers at the
+       first edge after ``core_ready`` falls are dropped without harm, is to be
+       decided with chip integration (integration notes, section Resets).
+     - ``reset_core`` (random valids while ``core_ready`` is low)
+   * - T6
+     - minor
+     - The plan named only the TAP state, the instruction register and the
+       start bit as cleared by ``trst_n``, which leaves ``tdo`` unknown.
+     - The falling-edge TDO flip-flop is an asynchronously cleared
+       ``lff_async_flop`` too, and the plan lists it.
+     - ``reset_tap``
+   * - T7
+     - minor
+     - A BIST_STATUS capture within about three ``tck`` edges after ``rst_n``
+       samples done and the fail flags while they are being cleared.
+     - The interface specification makes a capture in that window undefined,
+       and software reads the status only after it.
+     - ``bist`` (status read after a core reset)
+   * - T8
+     - minor
+     - The floorplan was sized from the depth-3 netlist.
+     - Re-sized from the depth-4 netlist. The floorplan check holds the slice
+       to 48% at every CI run.
+     - floorplan check of the placed slice
+   * - T9
+     - minor
+     - The slice and top shares of the ``opnd_data`` path leave nothing for
+       clock insertion delay or the skew between the two clock trees.
+     - Open until the clock trees are built. The shares are then derived
+       again from the latencies of the built trees.
+     - timing of both levels after clock tree synthesis
+   * - T10
+     - minor
+     - The register-port timing (the access at the fourth ``clk`` edge after
+       R) needs a least separation between ``rp_clk`` and ``clk`` edges,
+       which the interface never stated. The release of ``trst_n`` against
+       ``tck`` was not stated either.
+     - The interface specification states the separation that the edge count
+       needs, the outcome of closer edges and how long before a rising
+       ``tck`` edge ``trst_n`` must rise.
+     - ``regport``, ``reset_tap``

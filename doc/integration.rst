@@ -127,8 +127,18 @@ TAP and of the BIST start bit while ``tck`` is stopped. Without it the TAP
 state, its instruction and the start bit power up unknown.
 
 ``core_ready`` is high exactly while the core domain is out of reset, and the
-senders keep their valids low while it is low. A core reset alone does not disturb the register
-port or the TAP, and a register-port reset alone does not disturb the core.
+senders keep their valids low while it is low. A core reset alone does not
+disturb the TAP, and a register-port reset alone does not disturb the core. A
+core reset during a register-port handshake can make the access a second time
+(interface specification, section Register port).
+
+``core_ready`` falls at the edge at which the internal reset starts, and a
+valid is allowed at an edge only if ``core_ready`` was high just before it
+(interface specification, section Protocol rules). A sender far from the block
+may not see ``core_ready`` fall in time to keep its valid low at the next
+edge. Allowing transfers at that first edge after ``core_ready`` falls, where
+they would be dropped without harm, is still to be decided with chip
+integration. Until then the rule stands as written.
 
 Test access
 -----------

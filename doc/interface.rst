@@ -467,8 +467,9 @@ the result bus.
        forwarded, otherwise byte s of the future file of (t, r) after edge Q0
 
 While ``opnd_valid[i]`` is low, every other output of lane i holds its last
-value. A ready operand therefore carries, in every field it reads, the value
-written by the youngest producer of that field.
+value, except around a core reset (section Resets). A ready operand therefore
+carries, in every field it reads, the value written by the youngest producer
+of that field.
 
 Retire
 ~~~~~~
@@ -513,8 +514,23 @@ edge. ``rp_rdata`` then holds until the next read completes, so a write leaves
 it unchanged. After the requester lowers ``rp_req``, ``rp_ack`` falls within
 four ``rp_clk`` edges of the edge that registers ``rp_req`` low.
 
-The testbench keeps ``rp_clk`` edges away from ``clk`` edges so that X is
-determined.
+These edge counts hold when every rising ``rp_clk`` edge is at least 277 ps
+from every rising ``clk`` edge, as the testbench keeps them. Edges closer than
+the resolution window of a synchronizer's first flip-flop can move X one
+``clk`` edge later, or ``rp_ack`` one ``rp_clk`` edge later. The access is
+still made once.
+
+A core reset during a handshake has the outcome below, which is a known fault
+of the present design. No access is made while the core domain is in reset,
+and the core side clears its done flag, so ``rp_ack`` falls after the
+synchronizer even while ``rp_req`` is high. A request that the core side
+still sees high when the core domain leaves reset is served then, also when
+its access was made before the reset. The access is then made a second time,
+a write into the cleared files or a read from the cleared architectural file,
+which returns 0. If ``rp_req`` is still high, ``rp_ack`` rises again and a
+read loads 0 into ``rp_rdata``. If the requester has already lowered
+``rp_req``, the done flag of the second access can raise ``rp_ack`` for its
+next request before that request's own access is made.
 
 Protocol rules
 --------------
@@ -667,7 +683,9 @@ at k+2 when edge k first samples ``rst_n`` low. Let C be the edge at which
        read after the reset is delivered.
    * - Operand status during reset
      - ``opnd_valid``, ``opnd_ready``, ``opnd_owed`` and ``opnd_tag`` are 0.
-       ``opnd_data`` is not reset.
+       ``opnd_data`` is not reset. At C+1 a lane whose read was accepted at
+       C-2 can still load ``opnd_data`` while its ``opnd_valid`` is low.
+       ``opnd_data`` carries no meaning until the lane's next valid read.
    * - State after reset
      - Every pending bit is clear, both files of both threads are 0 and the
        BIST engine is idle with done and the fail flags clear. SRAM contents
@@ -676,10 +694,11 @@ at k+2 when edge k first samples ``rst_n`` low. Let C be the edge at which
      - Their effects are cleared with the files. Their SRAM writes may or may
        not take place.
    * - Register port
-     - No access is made while the core domain is in reset. The core side
-       clears its done flag, so ``rp_ack`` falls after the synchronizer even
-       while ``rp_req`` is high. A request still high when the core domain
-       leaves reset is served then, and a read returns 0 from the cleared file.
+     - No access is made while the core domain is in reset. The outcome for a
+       handshake under way is given in section Register port.
+   * - BIST in progress
+     - Stopped, and not resumed when the core domain leaves reset. Done and
+       the fail flags are clear.
    * - BIST start bit
      - A start bit that is already high when the core domain leaves reset does
        not start BIST. Only a rising edge of the synchronized start bit while
@@ -741,8 +760,9 @@ Test domain
    * - Core and register-port domains
      - Run on.
    * - First access after reset
-     - ``tms`` sampled at the first rising ``tck`` edge after ``trst_n``
-       rises is acted on, so IDCODE can be shifted out from that edge on.
+     - ``trst_n`` must rise at least half a ``tck`` period before a rising
+       ``tck`` edge. ``tms`` sampled at the first rising edge after that is
+       acted on, so IDCODE can be shifted out from that edge on.
 
 Test access port
 ----------------
@@ -807,12 +827,19 @@ Memory BIST
 
 BIST starts on a rising edge of the start bit, after a synchronizer into
 ``clk``. The start clears done and the 48 fail flags. The engine tests all 48
-SRAMs in parallel and sets done no later than 400 ``clk`` edges after the edge
-at which the synchronized start bit rises. Done stays set until the next start.
+SRAMs in parallel, and done rises between 384 and 400 ``clk`` edges after the
+edge at which the synchronized start bit rises. Done stays set until the next
+start or a core reset.
 Fail flag of SRAM b in slice s is BIST_STATUS bit 1 + 6s + b. A correct SRAM
 leaves its flag at 0. To start BIST again, the start bit is written 0 and then
 1. BIST leaves the ROB contents undefined and does not change either file or
 the tag table.
+
+A core reset clears done and the fail flags in the ``clk`` domain while the
+synchronized done in the ``tck`` domain can still be high. A Capture-DR of
+BIST_STATUS at any of the first three rising ``tck`` edges after ``rst_n``
+falls is therefore undefined, and software reads BIST_STATUS only after those
+edges.
 
 Slice ports
 -----------

@@ -364,9 +364,11 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 without a boundary-scan register. Its state
-register and instruction register are ``lff_async_flop`` instances (the kit's
-``DFFASRHQNx1`` with a scan multiplexer in front), cleared by ``trst_n`` with
-``tck`` stopped. ``test_mode`` holds ``trst_n`` inactive during scan.
+register, its instruction register, the BIST start bit and the TDO flip-flop
+on the falling edge of ``tck`` are ``lff_async_flop`` instances (the kit's
+``DFFASRHQNx1`` with a scan multiplexer in front), cleared by ``trst_n`` also
+with ``tck`` stopped. The cleared TDO flip-flop holds ``tdo`` at 0.
+``test_mode`` holds ``trst_n`` inactive during scan.
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +418,8 @@ scan test, ``test_mode`` bypasses both synchronizers.
      - The core runs on and clears its done flag when it sees the request
        low.
    * - ``trst_n``
-     - TAP state (Test-Logic-Reset), instruction register (IDCODE) and the
-       BIST start bit, asynchronously
+     - TAP state (Test-Logic-Reset), instruction register (IDCODE), the
+       BIST start bit and the TDO flip-flop (``tdo`` at 0), asynchronously
      - The core and register port run on. A running BIST completes.
 
 The outcome at the ports, mid-traffic and at the first access after each
@@ -496,11 +498,11 @@ Clock gating
 ------------
 
 Every register bank is gated by its stage valid or write enable, pipeline
-stages and port input registers included. Only the valid bits, the
-synchronizers, ``core_ready``, the TAP and a few control flip-flops run free.
-This keeps an idle block (both threads stalled, clock running, random data on
-the ports with valid low) within the specification's limit of 15% of peak
-standard-cell power.
+stages and port input registers included. Only the valid bits and single-cycle
+enables, the synchronizers, ``core_ready``, the TAP and a few control
+flip-flops run free. This keeps an idle block (both threads stalled, clock
+running, random data on the ports with valid low) within the specification's
+limit of 15% of peak standard-cell power.
 
 .. list-table::
    :header-rows: 1
@@ -517,15 +519,31 @@ standard-cell power.
    * - tag table entry
      - its own write enable
    * - future-file and architectural-file byte (slice)
-     - any write to that register byte
+     - any write to that register byte, or the core reset
    * - read, hold and operand registers of lane i (slice and top)
-     - lane valid of that stage
-   * - per-column select and enable copies
+     - lane valid of that stage, or the core reset for the top's operand
+       status
+   * - BIST fail flags (slice)
+     - ``bist_check``, ``bist_clear`` or the core reset
+   * - per-column enables and valid bits (``ff_we``, ``sram_we``,
+       ``sram_re``, ``ret_we``, ``copy_valid``, ``rd_valid``, ``rp_we``,
+       ``rp_re``, ``bist_active``, ``bist_check``, ``bist_clear``)
+     - none, they run free
+   * - per-column data fields (threads, registers, rows, masks,
+       ``byp_sel``)
      - the valid of the operation they carry
    * - register-port holding and read-data registers
      - request registered, read done
    * - BIST engine
      - BIST enable
+
+An enable or valid bit behind a gate would keep its value after its cycle and
+act again at every later edge, so these run free and fall in the cycle after
+their operation. ``byp_late`` has no register of its own and acts only on
+operand registers clocked by the lane valid of cycle C. Every bank with a reset
+value also opens its gate while the core reset is asserted, because a bank
+gated by its valid alone is never clocked between power-up and its first
+operation and would stay unknown.
 
 Clocks and modes
 ----------------
