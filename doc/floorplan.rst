@@ -112,6 +112,40 @@ The bumps stand 50 apart in 9 columns and 3 rows, centred on the die (columns
 from x = 35.0, rows from y = 37.48), VDD and VSS alternating along every row
 and column.
 
+Register placement
+~~~~~~~~~~~~~~~~~~
+
+Every input of a slice except ``res_data``, ``res_valid``, ``byp_late`` and
+the scan and test inputs is driven by a register of the top's own column
+(``u_*.column[s].*``, 397 registers and clock gates for each slice). The path
+from such a register to the slice pin has 25% of the period, while the path
+into it has a whole cycle, so the register belongs over its slice. Global
+placement does not keep it there, since a register between a far source and
+its slice pin adds the same wire wherever it stands on the line between them.
+Left to the placer, the retire and write enables of slices 0 and 1 and the
+register port's write bytes of slices 0 to 2 stood 250 to 400 away from their
+pins.
+
+After global placement, ``flow/lff_top/columns.tcl`` moves every column
+register that lies outside the strip over its slice to the x of the slice
+pin that it drives, or to the nearest x over the slice where it drives no
+pin, and leaves it in its row. The inverter between the register and the pin
+goes with it, and the buffers on that path are removed, so that the repair
+buffers the longer input side. At depth 4 this moves 563 of the 3,176 column
+cells, most of them for slices 0, 1 and 7.
+
+Setup is then repaired in the placement stage (``flow/repair_placed.tcl``,
+after the repair of slew and load), and detailed placement legalizes what
+the repair and the move left.
+
+The output registers of the south control ports
+(``u_read_control.lane_output[*]``) stay where global placement puts them,
+on the strip's west half. Their paths meet the 45% port budget once the
+placement stage has repaired setup. Moving them next to their channel, into
+its rows or into the strip above it, raised the global router's overflow by
+30% or more, because each of them has several inputs from the strip and only
+one output.
+
 Power grid
 ----------
 
@@ -159,6 +193,9 @@ The slice's M5 pairs start 2.7 from the core's west edge, which keeps every
 pair clear of the SRAM edges. A strap that only grazes an SRAM's supply bar
 gets no via. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 and the M8 to
 M9 vias 0.114, since the default arrays break the kit's via rules.
+
+The top's M9 straps are its supply pins, as the slice's M6 straps are the
+slice's.
 
 The slice strap pitch was chosen at global route on the placed slice, with the
 M5 and M6 pitch moved together.

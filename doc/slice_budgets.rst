@@ -27,8 +27,8 @@ Budgets
        ``byp_sel``, ``bist_active``, ``bist_wdata``, ``bist_check``,
        ``bist_expect``, ``bist_clear``
      - in
-     - the column's own register in the north strip, at most 40 um from the
-       north pins
+     - the column's own register, held in the north strip over the slice,
+       within about 60 um of the pin
      - clock to output, one buffer and the wire, skew between the two trees
      - 25% (278 ps)
    * - ``byp_late``

@@ -35,6 +35,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lff_top/columns.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk:32-35 rp_clk:36 tck:37
 export SKIP_REPORT_METRICS = 1

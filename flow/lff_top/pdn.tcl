@@ -12,7 +12,7 @@ set rows [expr {int([$die dy] / 1000.0 / $bump_pitch)}]
 set first_column [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch) / 2}]
 set first_row [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2}]
 
-define_pdn_grid -name top -voltage_domains CORE
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
