@@ -8,7 +8,7 @@ ifeq ($(ROUTER),)
 $(error place-and-route program laypnr not found on PATH)
 endif
 
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 # $(call synthesize,TOP,SDC,NETLIST,REPORT_DIR,BLACK_BOXES)
 define synthesize
