@@ -43,7 +43,7 @@ SLICE_FLOW_FILES = $(wildcard flow/lff_slice/*) $(wildcard flow/*.tcl)
 
 synth-slice: $(SLICE)/synth.v
 
-$(SLICE)/synth.v: $(RTL) constraints/lff_slice.sdc tools/synth.tcl $(SRAM_SLOW)
+$(SLICE)/synth.v: $(RTL) constraints/lff_slice.sdc tools/synth.tcl tools/flow.mk $(SRAM_SLOW)
 	$(call synthesize,lff_slice,constraints/lff_slice.sdc,$@,$(SLICE)/synth)
 
 place-slice: $(SLICE)/placed.png $(SLICE)/placed.checked
@@ -109,7 +109,7 @@ TOP_SLOW_LIBERTY = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
 
 synth-top: $(TOP)/synth.v
 
-$(TOP)/synth.v: $(RTL) constraints/lff_top.sdc tools/synth.tcl $(SRAM_SLOW)
+$(TOP)/synth.v: $(RTL) constraints/lff_top.sdc tools/synth.tcl tools/flow.mk $(SRAM_SLOW)
 	$(call synthesize,lff_top,constraints/lff_top.sdc,$@,$(TOP)/synth,lff_slice)
 
 place-top: $(TOP)/placed.png $(TOP)/placed.checked

@@ -268,8 +268,10 @@ Review of the changes
    * - T8
      - minor
      - The floorplan was sized from the depth-3 netlist.
-     - Re-sized from the depth-4 netlist. The floorplan check holds the slice
-       to 48% at every CI run.
+     - Re-sized. On the depth-4 netlist the slice started at 49.6% of the
+       outline sized at depth 3, so the slice was made 4.32 um taller and
+       starts at 47.9%. The floorplan check holds it within 1.5 points of 48%
+       at every CI run, and the outline is fixed at RTL freeze.
      - floorplan check of the placed slice
    * - T9
      - minor

@@ -6,7 +6,7 @@ west, with the top's own logic in a strip across the whole width above them.
 Inside each slice the data flow runs north to south: control from the strip
 enters at the north edge, the six SRAMs sit in the north, and the files and the
 operand path fill the south next to the result and operand pins. The numbers
-below come from the first synthesis of both levels (``BYPASS_DEPTH`` 3) and set
+below come from the synthesis of both levels at ``BYPASS_DEPTH`` 4 and set
 the outlines in ``flow/lff_slice/config.mk`` and ``flow/lff_top/config.mk``.
 
 All sizes are in um. Widths are multiples of 1.728 um, the least common
@@ -24,25 +24,26 @@ Slice
    * - Item
      - Value
    * - synthesized cells
-     - 10,064 cells, 1,152 registers, 1,349.6 um\ :sup:`2`
+     - 10,243 cells, 1,152 registers
    * - cells as placed (scan flip-flops, port buffers, placement sizing)
-     - 1,539.6 um\ :sup:`2`
+     - 1,637.9 um\ :sup:`2`
    * - taps and end caps
-     - 44 um\ :sup:`2`
+     - 44.6 um\ :sup:`2`
    * - SRAMs
      - 6 x 8.36 x 28.0 = 1,404.5 um\ :sup:`2`
    * - core at 48%
-     - (1,539.6 + 44 + 1,404.5) / 0.48 = 6,225 um\ :sup:`2`
+     - (1,637.9 + 44.6 + 1,404.5) / 0.48 = 6,431 um\ :sup:`2`
    * - core
-     - 49.68 x 125.28 = 6,223.9 um\ :sup:`2`, 48.0%
+     - 49.68 x 129.60 = 6,438.5 um\ :sup:`2`, 47.9%
    * - die
-     - 51.84 x 127.44, a core margin of 1.08 (4 rows, 20 sites)
+     - 51.84 x 131.76, a core margin of 1.08 (4 rows, 20 sites)
 
 The 48% is counted on the netlist that placement starts from, scan flip-flops
-and port buffers included. On the synthesized netlist alone the same core is
-44.9% full. The scan swap adds 84 um\ :sup:`2` (1,152 flip-flops at
-0.073 um\ :sup:`2` each), and a core sized on the synthesized netlist alone
-would start 3 points over its target.
+and port buffers included. The scan swap alone adds 84 um\ :sup:`2` (1,152
+flip-flops at 0.073 um\ :sup:`2` each), so a core sized on the synthesized
+netlist would start about 3 points over its target. The outline was first
+sized at depth 3 and made 4.32 um taller for depth 4, where the old outline
+started at 49.6%.
 
 The width follows from the SRAM rows and from the die's aspect. Three SRAMs
 and one pin channel take 1.08 + 3 x 8.36 + 6.48 = 32.64 of the width, which
@@ -80,7 +81,7 @@ Top
    * - Item
      - Value
    * - synthesized cells
-     - 38,377 cells, 6,571 registers, 5,366 um\ :sup:`2`
+     - 41,885 cells, 6,959 registers
    * - channel between slices
      - 6.912 (4 x 1.728)
    * - die width
@@ -90,9 +91,9 @@ Top
    * - north strip
      - 40.5 (150 rows)
    * - die height
-     - 2.16 + 2.7 + 127.44 + 40.5 + 2.16 = 174.96
+     - 2.16 + 2.7 + 131.76 + 40.5 + 2.16 = 179.28
    * - aspect
-     - 470.016 / 174.96 = 2.69
+     - 470.016 / 179.28 = 2.62
 
 Each channel carries about 90 of the 626 south control pins on M5 and M7, two
 tracks apart, against 72 + 54 = 126 places. ``res_valid`` stands in the

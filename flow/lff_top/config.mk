@@ -16,8 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.fa
 export GDS_ALLOW_EMPTY = lff_slice
 
 # floorplan
-export DIE_AREA = 0 0 470.016 174.96
-export CORE_AREA = 3.456 2.16 466.56 172.8
+export DIE_AREA = 0 0 470.016 179.28
+export CORE_AREA = 3.456 2.16 466.56 177.12
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_top/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54

@@ -1,0 +1,143 @@
+Run records
+===========
+
+Each row is one run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty) unless a record says
+otherwise; "n/a" marks a stage that the run did not reach. The records below
+the table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit or state
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - depth-count
+     - ae5b419 (RTL), depth 2, 3 and 4 in copies
+     - both
+     - synthesis
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - see record
+   * - first-placement
+     - d25477c, depth 3
+     - lff_slice
+     - global placement, placement repair
+     - +88.2
+     - 0
+     - -27.1 (before tree)
+     - n/a
+     - n/a
+     - 1,349.6 (synthesized cells)
+   * - first-placement
+     - d25477c, depth 3
+     - lff_top
+     - global placement, placement repair
+     - -120.3
+     - -402.9
+     - -4.5 (before tree)
+     - n/a
+     - n/a
+     - 5,366 (synthesized cells)
+   * - top-placement-1
+     - 58094ab, depth 4
+     - lff_slice
+     - global placement, placement repair
+     - +99.5
+     - 0
+     - -27.4 (before tree)
+     - n/a
+     - n/a
+     - 1,618.6 (placed cells)
+   * - top-placement-1
+     - 58094ab, depth 4
+     - lff_top
+     - global placement, placement repair
+     - -659.5
+     - -22,117.4
+     - +10.0 (before tree)
+     - 102,777 (global route)
+     - n/a
+     - 9,209.4 (placed cells)
+   * - top-placement-2
+     - 58094ab, regions and setup repair
+     - lff_top
+     - global placement, placement repair
+     - +33.0
+     - 0
+     - -5.9 (before tree)
+     - 294,811 (global route)
+     - n/a
+     - 9,698.7 (placed cells)
+   * - top-placement-3
+     - 58094ab, setup repair
+     - lff_top
+     - global placement, placement repair
+     - +34.8
+     - 0
+     - +10.0 (before tree)
+     - 119,142 (global route)
+     - n/a
+     - 9,209.6 (placed cells)
+   * - top-placement-4
+     - 58094ab, setup repair, registers moved after placement
+     - lff_top
+     - global placement, placement repair
+     - +82.9
+     - 0
+     - +10.3 (before tree)
+     - 254,555 (global route)
+     - n/a
+     - 9,322.0 (placed cells)
+   * - top-placement-5
+     - 58094ab, setup repair, registers held before placement
+     - lff_top
+     - global placement, placement repair
+     - +59.4
+     - 0
+     - +17.8 (before tree)
+     - 294,366 (global route)
+     - n/a
+     - 9,608.0 (placed cells)
+   * - top-placement-6
+     - 6268f3a, column registers moved, setup repair
+     - lff_slice
+     - global placement, placement repair
+     - +99.5
+     - 0
+     - -27.4 (before tree)
+     - n/a
+     - n/a
+     - 1,618.6 (placed cells)
+   * - top-placement-6
+     - 6268f3a, column registers moved, setup repair
+     - lff_top
+     - global placement, placement repair
+     - +34.5
+     - 0
+     - +10.2 (before tree)
+     - 146,050 (global route)
+     - n/a
+     - 9,230.7 (placed cells)
+
+Records
+-------
+
+* ``depth-count.rst``: cell counts at each bypass depth, and the choice of 4
+* ``first-placement.rst``: both levels through global placement at depth 3
+* ``top-placement-1.rst``: the top at depth 4 with the committed flow
+* ``top-placement-2.rst``: regions over the slices, dropped
+* ``top-placement-3.rst``: setup repair in the placement stage
+* ``top-placement-4.rst``: registers moved after global placement, and what each move costs the routes
+* ``top-placement-5.rst``: registers held before global placement, dropped
+* ``top-placement-6.rst``: column registers over their slices, the flow in use
