@@ -129,11 +129,31 @@ the table give the cause and the fix.
      - 146,050 (global route)
      - n/a
      - 9,230.7 (placed cells)
+   * - high-effort
+     - 629d23b, high synthesis effort, slice 4.32 um taller
+     - lff_slice
+     - global placement, placement repair
+     - +57.0
+     - 0
+     - -26.7 (before tree)
+     - n/a
+     - n/a
+     - 1,637.9 (placed cells)
+   * - high-effort
+     - 629d23b, high synthesis effort, slice 4.32 um taller
+     - lff_top
+     - global placement, placement repair
+     - +35.1
+     - 0
+     - +10.2 (before tree)
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
 
-* ``depth-count.rst``: cell counts at each bypass depth, and the choice of 4
+* ``depth-count.rst``: cell counts at each bypass depth, the choice of 4, and the synthesis effort
 * ``first-placement.rst``: both levels through global placement at depth 3
 * ``top-placement-1.rst``: the top at depth 4 with the committed flow
 * ``top-placement-2.rst``: regions over the slices, dropped
