@@ -399,7 +399,10 @@ asynchronous reset, so ``rst_n`` and ``rp_rst_n`` act synchronously after a
 two-flop synchronizer in their own domain, with the clock running. The core
 reset then passes a distribution register, with one copy for each slice
 column. ``core_ready`` is loaded from the synchronizer in parallel with it. In
-scan test, ``test_mode`` bypasses both synchronizers.
+scan test, ``test_mode`` bypasses both synchronizers. The distribution
+registers then load ``rst_n`` and ``rp_rst_n`` directly, so ``core_ready``
+follows ``rst_n`` one ``clk`` edge later and ``rp_ack`` is cleared at the second
+``rp_clk`` edge that samples ``rp_rst_n`` low.
 
 .. list-table::
    :header-rows: 1

@@ -56,6 +56,7 @@ module lff_model
   input  logic          tdi,
   input  logic          trst_n,
   output logic          tdo,
+  input  logic          test_mode,
 
   // scoreboard qualifiers
   output logic          core_known,
@@ -253,8 +254,8 @@ module lff_model
     // reset synchronizer and distribution
     rst_sync1 <= rst_n;
     rst_sync2 <= rst_sync1;
-    rst_core <= rst_sync2;
-    core_ready <= rst_sync2;
+    rst_core <= test_mode ? rst_n : rst_sync2;
+    core_ready <= test_mode ? rst_n : rst_sync2;
 
     // the design's synchronizer holds its reset value once rst_n has been low for a few edges
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
@@ -599,7 +600,7 @@ module lff_model
   always @(posedge rp_clk) begin
     rp_rst_sync1 <= rp_rst_n;
     rp_rst_sync2 <= rp_rst_sync1;
-    rp_rst_int <= rp_rst_sync2;
+    rp_rst_int <= test_mode ? rp_rst_n : rp_rst_sync2;
     done_sync1 <= core_done;
     done_sync2 <= done_sync1;
     rp_rst_low_edges <= rp_rst_n ? 0 : rp_rst_low_edges + 1;
@@ -649,6 +650,9 @@ module lff_model
   logic [48:0] dr_known = '0;
   logic [5:0]  dr_length = 6'd32;
   logic        tdo_known = 1'b1;
+  logic        trst_active_n;
+
+  assign trst_active_n = trst_n || test_mode;
 
   initial begin
     tdo = 1'b0;
@@ -676,8 +680,8 @@ module lff_model
     endcase
   endfunction
 
-  always @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always @(posedge tck or negedge trst_active_n) begin
+    if (!trst_active_n) begin
       tap_state <= TLR;
       ir <= IR_IDCODE;
       bist_start_tck <= 1'b0;
@@ -728,8 +732,8 @@ module lff_model
     end
   end
 
-  always @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always @(negedge tck or negedge trst_active_n) begin
+    if (!trst_active_n) begin
       tdo <= 1'b0;
       tdo_check <= 1'b1;
     end else if (tap_state == SHF_DR) begin

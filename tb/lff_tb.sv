@@ -189,6 +189,7 @@ module lff_tb;
     .tdi             (tdi),
     .trst_n          (trst_n),
     .tdo             (m_tdo),
+    .test_mode       (test_mode),
     .core_known      (m_core_known),
     .opnd_data_known (m_data_known),
     .rp_known        (m_rp_known),
@@ -1520,6 +1521,65 @@ module lff_tb;
     tap_update_edge = edges;
   endtask
 
+  // instruction load with a pause after the first split bits, then straight to update-ir when none are left
+  task automatic tap_ir_paused(input logic [3:0] instruction, input int split);
+    logic [3:0] captured;
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (split == 0) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int k = 0; k < split; k++)
+        tap_step(k == split - 1, instruction[k], captured[k]);
+    end
+
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    if (split == 4) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int k = split; k < 4; k++)
+        tap_step(k == 3, instruction[k], captured[k]);
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+    check(captured === 4'b0001, $sformatf("instruction register shifted out %b through pause-ir", captured));
+  endtask
+
+  // data register scan in the same way, with pause cycles in pause-dr
+  task automatic tap_dr_paused(input logic [63:0] bits_in, input int length, input int split, input int pause,
+                               output logic [63:0] bits_out);
+    logic unused;
+    bits_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (split == 0) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int k = 0; k < split; k++)
+        tap_step(k == split - 1, bits_in[k], bits_out[k]);
+    end
+
+    repeat (pause)
+      tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    if (split == length) begin
+      tap_step(1'b1, 1'b0, unused);
+    end else begin
+      tap_step(1'b0, 1'b0, unused);
+      for (int k = split; k < length; k++)
+        tap_step(k == length - 1, bits_in[k], bits_out[k]);
+      tap_step(1'b1, 1'b0, unused);
+    end
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   task automatic tap_read_idcode(input string name);
     logic [63:0] value;
     tap_reset();
@@ -2048,6 +2108,60 @@ module lff_tb;
     wait_core_ready();
     tick(100);
     drain();
+
+    // test mode with the core idle and a register port request held after its acknowledge
+    traffic(1'b0, 1'b0);
+    auto_res = 1'b0;
+    @(negedge rp_clk);
+    rp_write = 1'b0;
+    rp_thread = 1'b0;
+    rp_reg = 4'd3;
+    rp_req = 1'b1;
+    repeat (20) @(negedge rp_clk);
+    check(rp_ack === 1'b1, "register port: no acknowledge before test mode");
+    @(negedge clk);
+    test_mode = 1'b1;
+    tick(3);
+
+    // the bypassed register port reset clears rp_ack at the second rp_clk edge
+    @(negedge rp_clk);
+    rp_rst_n = 1'b0;
+    @(negedge rp_clk);
+    check(rp_ack === 1'b1, "test mode: rp_ack cleared at the first rp_clk edge of the reset");
+    @(negedge rp_clk);
+    check(rp_ack === 1'b0, "test mode: rp_ack not cleared at the second rp_clk edge of the reset");
+    rp_req = 1'b0;
+    repeat (3) @(negedge rp_clk);
+    rp_rst_n = 1'b1;
+    repeat (4) @(negedge rp_clk);
+    check(rp_ack === 1'b0, "test mode: rp_ack high after the register port reset");
+
+    // core_ready follows rst_n one edge later
+    tick();
+    rst_n = 1'b0;
+    tick();
+    check(core_ready === 1'b0, "test mode: core_ready did not fall at the first edge of rst_n low");
+    tick(4);
+    check(core_ready === 1'b0, "test mode: core_ready high with rst_n low");
+    rst_n = 1'b1;
+    tick();
+    check(core_ready === 1'b1, "test mode: core_ready did not rise at the first edge of rst_n high");
+    tick(4);
+    check(disp_valid === 1'b0 && ret_valid === 1'b0 && flush_valid === 1'b0 && res_valid === '0,
+          "bench: core valids in test mode");
+    $display("checked reset bypass in test mode");
+
+    // functional again after a normal reset
+    test_mode = 1'b0;
+    tick(2);
+    core_reset(8);
+    wait_core_ready();
+    traffic(1'b1, 1'b1);
+    fork
+      tick(150);
+      regport_background(4);
+    join
+    drain();
   endtask
 
   task automatic test_reset_rp();
@@ -2137,6 +2251,22 @@ module lff_tb;
     tap_ir(4'b0110);
     tap_dr(64'h5, 3, value);
     check(value[2:0] === 3'b010, $sformatf("bypass of an unused code: %b", value[2:0]));
+
+    // scans through pause-ir and pause-dr
+    tap_ir_paused(IR_IDCODE, 2);
+    tap_dr_paused(64'h0, 32, 0, 3, value);
+    check(value[31:0] === 32'h14C4_6001, $sformatf("IDCODE paused before the shift: %h", value[31:0]));
+    tap_dr_paused(64'h0, 32, 32, 2, value);
+    check(value[31:0] === 32'h14C4_6001, $sformatf("IDCODE paused after the shift: %h", value[31:0]));
+    tap_dr_paused(64'h0, 32, 13, 4, value);
+    check(value[31:0] === 32'h14C4_6001, $sformatf("IDCODE paused in the shift: %h", value[31:0]));
+    tap_ir_paused(IR_BIST_STATUS, 0);
+    tap_dr_paused(64'h0, 49, 0, 3, value);
+    check(value[48:0] === 49'h0, $sformatf("BIST_STATUS paused before the shift: %h", value[48:0]));
+    tap_ir_paused(IR_IDCODE, 4);
+    tap_dr(64'h0, 32, value);
+    check(value[31:0] === 32'h14C4_6001, $sformatf("IDCODE after a paused instruction load: %h", value[31:0]));
+    $display("checked pause-ir and pause-dr scans: IDCODE %h", value[31:0]);
     drain();
   endtask
 
