@@ -169,8 +169,8 @@ early-top: $(TOP)/synth.v
 
 # lock, design, testbench and mutants on the RTL
 function:
-	signoff run signoff/lff_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/lff_top.function
-	signoff run signoff/lff_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/lff_slice.function
+	signoff run signoff/lff_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/lff_top.function
+	signoff run signoff/lff_slice.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/lff_slice.function
 
 ci: function place-slice floorplan-check-slice equiv-slice early
 
