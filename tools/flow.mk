@@ -20,8 +20,9 @@ SYNTH_LIBERTY="$(SLOW_LIBERTY)" \
 SYNTH_LEF="$(KIT_LEF)" \
 SYNTH_DONT_USE="$(DONT_USE)" \
 SYNTH_RTL="$(RTL)" \
-$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+$(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3).new $(4) $(5) > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
 @grep -h "FLOW-040\|OUT-0\|SDC-0" $(4)/synth.log || true
+@$(call replace_if_changed,$(3).new,$(3))
 endef
 
 # the stock flow, with the router standing in for OpenROAD
