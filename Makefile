@@ -25,6 +25,11 @@ FAST_LIBERTY = $(FAST_CELLS) $(SRAM_FAST)
 RTL = rtl/lff_pkg.sv $(filter-out rtl/lff_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MODES = func mbist shift
 
+# a stage's output keeps its date when its content is unchanged, so later stages are redone only on a real change
+# (a SPEF's date line is left out of the comparison)
+replace_if_changed = if [ -f $(2) ] && [ "$$(grep -av '^\*DATE' $(1) | md5sum)" = "$$(grep -av '^\*DATE' $(2) | md5sum)" ]; \
+	then rm $(1); else mv $(1) $(2); fi
+
 include tools/flow.mk
 
 .PHONY: views synth-slice place-slice timing-slice synth-top place-top timing-top
@@ -39,7 +44,7 @@ $(SRAM_SLOW) $(SRAM_FAST) $(SRAM_POWER) &: flow/sram_views.py
 SLICE = $(BUILD)/lff_slice
 SLICE_CONFIG = $(abspath flow/lff_slice/config.mk)
 SLICE_RESULTS = $(FLOW_BUILD)/results/asap7/lff_slice/base
-SLICE_FLOW_FILES = $(wildcard flow/lff_slice/*) $(wildcard flow/*.tcl)
+SLICE_FLOW_FILES = $(wildcard flow/lff_slice/*) flow/scan_swap.tcl flow/scan_stitch.tcl
 
 synth-slice: $(SLICE)/synth.v
 
@@ -80,22 +85,57 @@ $(SLICE)/timing.%.rpt: $(SLICE_RESULTS)/3_5_place_dp.odb constraints/lff_slice.%
 	mv $@.log $@
 	@grep "^timing:" $@
 
-# slice abstract for the top, from the placed slice until it is routed
+# clock tree, routing and finishing of the slice
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) VIEWS_DIR=$(abspath $(VIEWS))
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(SLICE_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS) do-gds
+
+.PHONY: cts-slice grt-slice route-slice final-slice
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE)/final.gds
+
+$(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/final.v: $(SLICE)/final.gds
+
+$(SLICE)/final.gds: $(SLICE_RESULTS)/6_final.gds
+	@for kind in def v spef sdc gds; do \
+		cp $(SLICE_RESULTS)/6_final.$$kind $(SLICE)/final.$$kind.new; \
+		$(call replace_if_changed,$(SLICE)/final.$$kind.new,$(SLICE)/final.$$kind); \
+	done
+
+# slice views for the top, from the routed slice and its parasitics, one corner to a session
 # the views are written without a driving cell, which the timing model would count into every arc
+SLICE_VIEW_INPUTS = $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/views.sdc flow/write_abstract.tcl
+SLICE_VIEW_RUN = DESIGN_DB=$(SLICE_RESULTS)/6_final.odb SPEF=$(SLICE)/final.spef SDC=$(SLICE)/views.sdc
+
 $(SLICE)/views.sdc: constraints/lff_slice.sdc
 	grep -v set_driving_cell $< > $@
 
-$(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib &: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl
-	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(SLOW_LIBERTY)" LIBRARY_NAME=lff_slice_slow \
+$(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib &: $(SLICE_VIEW_INPUTS)
+	@$(SLICE_VIEW_RUN) LIBERTY="$(SLOW_LIBERTY)" LIBRARY_NAME=lff_slice_slow \
 		LIBERTY_OUT=$(SLICE)/lff_slice.slow.lib LEF_OUT=$(SLICE)/lff_slice.lef \
 		$(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.slow.log 2>&1
 
-$(SLICE)/lff_slice.fast.lib: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl $(SRAM_FAST)
-	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(FAST_LIBERTY)" LIBRARY_NAME=lff_slice_fast \
+$(SLICE)/lff_slice.fast.lib: $(SLICE_VIEW_INPUTS) $(SRAM_FAST)
+	@$(SLICE_VIEW_RUN) LIBERTY="$(FAST_LIBERTY)" LIBRARY_NAME=lff_slice_fast \
 		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.fast.log 2>&1
 
-$(SLICE)/lff_slice.typical.lib: $(SLICE_RESULTS)/3_5_place_dp.odb $(SLICE)/views.sdc flow/write_abstract.tcl
-	@DESIGN_DB=$< SDC=$(SLICE)/views.sdc LIBERTY="$(TYPICAL_LIBERTY)" LIBRARY_NAME=lff_slice_typical \
+$(SLICE)/lff_slice.typical.lib: $(SLICE_VIEW_INPUTS)
+	@$(SLICE_VIEW_RUN) LIBERTY="$(TYPICAL_LIBERTY)" LIBRARY_NAME=lff_slice_typical \
 		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(SLICE)/abstract.typical.log 2>&1
 
 SLICE_ABSTRACT = $(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib $(SLICE)/lff_slice.typical.lib $(SLICE)/lff_slice.fast.lib
@@ -104,7 +144,8 @@ SLICE_ABSTRACT = $(SLICE)/lff_slice.lef $(SLICE)/lff_slice.slow.lib $(SLICE)/lff
 TOP = $(BUILD)/lff_top
 TOP_CONFIG = $(abspath flow/lff_top/config.mk)
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/lff_top/base
-TOP_FLOW_FILES = $(wildcard flow/lff_top/*) $(wildcard flow/*.tcl)
+TOP_FLOW_FILES = flow/lff_top/config.mk flow/lff_top/macros.tcl flow/lff_top/pins.tcl flow/lff_top/pdn.tcl \
+	flow/lff_top/columns.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repair_placed.tcl
 TOP_SLOW_LIBERTY = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
 
 synth-top: $(TOP)/synth.v
@@ -144,6 +185,38 @@ $(TOP)/timing.%.rpt: $(TOP_RESULTS)/3_5_place_dp.odb constraints/lff_top.%.sdc c
 	@DESIGN_DB=$< SDC=constraints/lff_top.$*.sdc LIBERTY="$(TOP_SLOW_LIBERTY)" $(ROUTER_RUN) flow/placed_timing.tcl > $@.log 2>&1
 	mv $@.log $@
 	@grep "^timing:" $@
+
+# clock tree, routing and finishing of the top
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl
+	$(TOP_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/lff_top/final_report_pre.tcl
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(SLICE)/final.gds
+	$(TOP_ORFS) do-gds
+
+.PHONY: cts-top grt-top route-top final-top
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+final-top: $(TOP)/final.gds
+
+$(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP_RESULTS)/6_final.gds
+	@for kind in def v spef sdc gds; do \
+		cp $(TOP_RESULTS)/6_final.$$kind $(TOP)/final.$$kind.new; \
+		$(call replace_if_changed,$(TOP)/final.$$kind.new,$(TOP)/final.$$kind); \
+	done
 
 # equivalence of the placed slice with its RTL
 .PHONY: equiv-slice floorplan-check-slice early early-slice early-top function ci
@@ -190,3 +263,5 @@ scan-sim: $(SLICE)/placed_dp.v $(TOP)/placed_dp.v scripts/scan_sim.py
 	$(SCAN_SIM) --top lff_slice --netlist $(SLICE)/placed_dp.v --chains $(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_slice
 	$(SCAN_SIM) --top lff_top --netlist $(TOP)/placed_dp.v --netlist $(SLICE)/placed_dp.v --chains $(TOP_CHAINS) \
 		--block lff_slice=$(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_top
+
+include scripts/checks.mk

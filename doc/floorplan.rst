@@ -45,6 +45,13 @@ netlist would start about 3 points over its target. The outline was first
 sized at depth 3 and made 4.32 um taller for depth 4, where the old outline
 started at 49.6%.
 
+The starting utilization is held within 1.5 points of 48%. One point of this
+core is 64 um\ :sup:`2`, so the margin lets the cells and taps of the frozen
+outline (1,683 um\ :sup:`2`) move by about 6% with later synthesis and
+placement settings, while a core sized on the synthesized netlist, 3 points
+off, fails. The final utilization, after the clock tree and routing, is
+reported on the same core and has no limit of its own.
+
 The width follows from the SRAM rows and from the die's aspect. Three SRAMs
 and one pin channel take 1.08 + 3 x 8.36 + 6.48 = 32.64 of the width, which
 leaves 18.1 for the logic east of the SRAMs. The height then follows from the

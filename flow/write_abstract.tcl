@@ -3,8 +3,14 @@ foreach library $::env(LIBERTY) {
 }
 read_db $::env(DESIGN_DB)
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
+report_parasitic_annotation
 
 # the model counts the clock from the block's pin
 set_clock_latency -source 0 [all_clocks]

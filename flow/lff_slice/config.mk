@@ -36,3 +36,10 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk:0-3
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, with the SRAMs hung on the register tree and timing repaired against the tree's port budgets
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_slice.sdc
+export HOLD_SLACK_MARGIN = 15

@@ -13,7 +13,7 @@ export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(BUILD_DIR)/lff_slice/lff_slice.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.fast.lib
-export GDS_ALLOW_EMPTY = lff_slice
+export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # floorplan
 export DIE_AREA = 0 0 470.016 179.28
@@ -40,3 +40,14 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = clk:32-35 rp_clk:36 tck:37
 export SKIP_REPORT_METRICS = 1
+
+# clock tree to the slices' clk pins and the strip's registers, then repair against the tree's port budgets
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_top.sdc
+export HOLD_SLACK_MARGIN = 15
+
+# finishing, with the routed slice's layout merged into the GDS
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lff_top/final_report_pre.tcl
+export ADDITIONAL_GDS = $(BUILD_DIR)/lff_slice/final.gds
