@@ -174,7 +174,7 @@ Power grid
    * - slice
      - M5
      - 0.12, 0.072 apart
-     - 4.32 (pair)
+     - 2.16 (pair)
      - straps, and the SRAMs' M4 bars
    * - slice
      - M6
@@ -204,6 +204,12 @@ M9 vias 0.114, since the default arrays break the kit's via rules.
 
 The top's M9 straps are its supply pins, as the slice's M6 straps are the
 slice's.
+
+The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
+channels between the SRAM columns hold the SRAMs' clock buffers and the hold
+buffers of their inputs, and with one M5 pair over each channel the rails
+there dropped 0.61% on VSS, over the slice's 0.6% share. With two or three
+pairs over each channel the worst drop is 0.18% (runs/slice-route-1).
 
 The slice strap pitch was chosen at global route on the placed slice, with the
 M5 and M6 pitch moved together.
