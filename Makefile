@@ -189,7 +189,7 @@ $(TOP)/timing.%.rpt: $(TOP_RESULTS)/3_5_place_dp.odb constraints/lff_top.%.sdc c
 # clock tree, routing and finishing of the top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD))
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl flow/lff_top/cts_post.tcl
 	$(TOP_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
@@ -265,3 +265,4 @@ scan-sim: $(SLICE)/placed_dp.v $(TOP)/placed_dp.v scripts/scan_sim.py
 		--block lff_slice=$(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_top
 
 include scripts/checks.mk
+include flow/timing.mk

@@ -43,7 +43,7 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree to the slices' clk pins and the strip's registers, then repair against the tree's port budgets
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lff_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_top.sdc
 export HOLD_SLACK_MARGIN = 15

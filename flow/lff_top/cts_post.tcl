@@ -1,0 +1,33 @@
+# slices that the tree clocks early get delay buffers in front of their clk pins, so every slice's registers
+# see the clock at the latency that the slice views assume
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc slice_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == lff_slice"] -filter "direction == input && name == clk"]
+if {[llength $slice_pins] != 8} {
+    error "expected the clk pins of 8 slices, found [llength $slice_pins]"
+}
+set arrivals [lsort -real [lmap pin $slice_pins {slice_arrival $pin}]]
+set target [expr {([lindex $arrivals 3] + [lindex $arrivals 4]) / 2.0}]
+puts [format "cts: slice clk arrivals %.1f to %.1f ps, target %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+set count 0
+foreach pin $slice_pins {
+    set name [get_full_name $pin]
+    set base [string map {/ _} $name]
+    for {set step 0} {$step < 12 && [slice_arrival $pin] < $target - 8.0} {incr step} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -buffer_name ${base}_delay -net_name ${base}_delay
+        incr count
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s at %.1f ps" $name [slice_arrival $pin]]
+}
+puts "cts: $count delay buffers in front of slice clk pins"
+detailed_placement
+
+source $::env(PROJECT_DIR)/flow/cts_post.tcl
