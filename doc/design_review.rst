@@ -229,11 +229,15 @@ Review of the changes
        while ``rp_req`` is still high. The core side makes the access a second
        time, and the done of that access can give a spurious ``rp_ack`` to the
        next request.
-     - Open, because the fix is not built. It keeps the served state through a
-       core reset while the request is high and makes after the reset only an
-       access not yet made. The interface specification states today's
-       outcome as a known fault.
-     - none until the fix is built
+     - Fixed. The core side keeps its done state through a core reset while
+       the synchronized request is high. After the reset it makes only an
+       access that the reset cut off, at the first edge that the reset allows.
+       The interface specification states the outcome for each point at which
+       a core reset can meet the handshake.
+     - ``reset_core`` (a read and a write with ``rp_req`` held high and
+       ``core_ready`` falling before the request rises, one edge before its
+       access, at its access and after ``rp_ack``, each with one ``rp_ack`` and
+       operand reads of the register in the first two cycles after the reset)
    * - T4
      - major
      - The field 0 and field 1 compare logic may be too dense for the one

@@ -129,8 +129,8 @@ state, its instruction and the start bit power up unknown.
 ``core_ready`` is high exactly while the core domain is out of reset, and the
 senders keep their valids low while it is low. A core reset alone does not
 disturb the TAP, and a register-port reset alone does not disturb the core. A
-core reset during a register-port handshake can make the access a second time
-(interface specification, section Register port).
+core reset during a register-port handshake makes each access once and lets
+the handshake finish (interface specification, section Register port).
 
 ``core_ready`` falls at the edge at which the internal reset starts, and a
 valid is allowed at an edge only if ``core_ready`` was high just before it

@@ -520,17 +520,35 @@ the resolution window of a synchronizer's first flip-flop can move X one
 ``clk`` edge later, or ``rp_ack`` one ``rp_clk`` edge later. The access is
 still made once.
 
-A core reset during a handshake has the outcome below, which is a known fault
-of the present design. No access is made while the core domain is in reset,
-and the core side clears its done flag, so ``rp_ack`` falls after the
-synchronizer even while ``rp_req`` is high. A request that the core side
-still sees high when the core domain leaves reset is served then, also when
-its access was made before the reset. The access is then made a second time,
-a write into the cleared files or a read from the cleared architectural file,
-which returns 0. If ``rp_req`` is still high, ``rp_ack`` rises again and a
-read loads 0 into ``rp_rdata``. If the requester has already lowered
-``rp_req``, the done flag of the second access can raise ``rp_ack`` for its
-next request before that request's own access is made.
+A core reset during a handshake does not make an access twice and does not
+stop the handshake. Let C be the edge at which ``core_ready`` falls and k the
+first edge at which ``rst_n`` is sampled high (section Resets). An access whose
+X is at or before C is made as usual. No access is made from C+1 to k+3, so
+k+4 is the first edge at which an access can be made after the reset.
+
+.. list-table:: Register-port handshake and a core reset
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - Outcome
+   * - Write made at X, at or before C
+     - Not made again. The reset clears the register with both files, so it
+       reads 0 after the reset. ``rp_ack`` rises once, at the edge stated
+       above, and stays high until the requester lowers ``rp_req``, also
+       while the core domain is in reset.
+   * - Read made at X, at or before C
+     - Not made again. ``rp_rdata`` is loaded once with the architectural
+       register as it stood before X, and ``rp_ack`` rises once as for a
+       write.
+   * - Request whose X would come after C, also one whose access was started
+       but not made by C and one that rises during the reset
+     - Made once after the reset, at the later of its own X and k+4. A read
+       returns the cleared register (0), and a write sets both cleared files.
+       ``rp_ack`` follows that access with the edge count stated above.
+
+After ``rp_ack`` the requester may lower ``rp_req`` during the reset, and
+``rp_ack`` then falls as usual.
 
 Protocol rules
 --------------

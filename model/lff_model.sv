@@ -343,9 +343,6 @@ module lff_model
       g1_valid <= 1'b0;
       g2_valid <= 1'b0;
       fl_valid <= '0;
-      acc_copied <= 1'b0;
-      acc_made <= 1'b0;
-      core_done <= 1'b0;
       for (int h = 0; h < HISTORY; h++)
         for (int b = 0; b < 6; b++)
           rh_valid[h][b] <= 1'b0;
@@ -442,26 +439,6 @@ module lff_model
                 tag_next[dq_thread][dq_dst_reg[j]][f] = dq_tag[j];
               end
       end
-
-      // register port core side
-      if (acc_made) begin
-        core_done <= 1'b1;
-        if (!acc_write) begin
-          core_rdata <= acc_rbyte;
-          core_rdata_known <= 1'b1;
-        end
-      end
-      acc_made <= acc_copied;
-      acc_copied <= 1'b0;
-      if (rq_sync2 && !core_done && !acc_copied && !acc_made) begin
-        acc_copied <= 1'b1;
-        acc_write <= held_write;
-        acc_thread <= held_thread;
-        acc_reg <= held_reg;
-        acc_wdata <= held_wdata;
-      end
-      if (!rq_sync2)
-        core_done <= 1'b0;
 
       // read pipeline
       for (int k = 2; k > 0; k--)
@@ -562,6 +539,26 @@ module lff_model
       fl_thread[1] <= fl_thread[0];
       fl_thread[0] <= flush_thread;
     end
+
+    // register port core side, where an access made before a core reset stays done while its request is high
+    if (acc_made) begin
+      core_done <= 1'b1;
+      if (!acc_write) begin
+        core_rdata <= acc_rbyte;
+        core_rdata_known <= 1'b1;
+      end
+    end
+    acc_made <= acc_copied && !in_reset;
+    acc_copied <= 1'b0;
+    if (rq_sync2 && !core_done && !acc_copied && !acc_made && !in_reset) begin
+      acc_copied <= 1'b1;
+      acc_write <= held_write;
+      acc_thread <= held_thread;
+      acc_reg <= held_reg;
+      acc_wdata <= held_wdata;
+    end
+    if (!rq_sync2)
+      core_done <= 1'b0;
 
     // the march length is the design's own, so done is only estimated and never checked
     if (in_reset) begin

@@ -105,13 +105,15 @@ module lff_reg_port
 
   assign start = request_sync && !started_q && !reset;
 
+  // done_q and started_q hold through a core reset while the request is high, so a served access is not
+  // made twice. an access that the reset cut off never sets done_q and is started again after the reset.
   always_ff @(posedge clk) begin
-    started_q <= request_sync && !reset;
+    started_q <= request_sync && (done_q || !reset);
     issue_q <= start;
     read_issue_q <= start && !held_write;
     access_q <= issue_q && !reset;
     read_access_q <= read_issue_q && !reset;
-    done_q <= request_sync && (done_q || access_q) && !reset;
+    done_q <= request_sync && (done_q || access_q);
   end
 
   lff_clock_gate u_core_rdata_gate (

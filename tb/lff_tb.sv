@@ -2053,6 +2053,120 @@ module lff_tb;
     drain();
   endtask
 
+  // core reset with a register-port request held high. core_ready falls at edge X + offset of the planned
+  // access X, or once rp_ack is high when after_ack is set.
+  task automatic rp_core_reset_case(input logic write, input int offset, input int length, input bit after_ack);
+    string name;
+    bit served;
+    bit holding;
+    int x;
+    int k;
+    int rises;
+    int waited;
+    longint n;
+    logic previous;
+    logic [63:0] stored;
+    logic [63:0] data;
+    logic [63:0] expected;
+    logic [63:0] rdata;
+    logic [63:0] value;
+    served = after_ack || offset >= 0;
+    name = write ? "write" : "read";
+    if (after_ack)
+      name = {name, " held through a core reset after rp_ack"};
+    else
+      name = $sformatf("%s held through a core reset from X%s%0d", name, offset < 0 ? "-" : "+",
+                       offset < 0 ? -offset : offset);
+    stored = rand64();
+    data = rand64();
+    expected = (write && !served) ? data : '0;
+    rp_access(1'b1, 1'b0, 4'd5, stored, value);
+    tick(2);
+
+    rp_idle();
+    rp_busy = 1'b1;
+    n = rp_fall_after(now_ps() + 12 * period_ps);
+    x = rp_access_edge(n);
+    if (!after_ack && x + offset - 1 <= qedge())
+      fail("bench: register port reset plan is too late");
+    holding = 1'b1;
+    rises = 0;
+    fork
+      // requester, which keeps rp_req high until the core is out of reset
+      begin
+        wait_until_ps(rp_fall_ps(n) - 50);
+        @(negedge rp_clk);
+        rp_write = write;
+        rp_thread = 1'b0;
+        rp_reg = 4'd5;
+        rp_wdata = data;
+        rp_req = 1'b1;
+        previous = 1'b0;
+        waited = 0;
+        while ((holding || rp_ack !== 1'b1) && waited < 200) begin
+          @(negedge rp_clk);
+          waited++;
+          if (rp_ack === 1'b1 && previous !== 1'b1)
+            rises++;
+          previous = rp_ack;
+        end
+        check(rp_ack === 1'b1, $sformatf("%s: no acknowledge", name));
+        rdata = rp_rdata;
+        rp_req = 1'b0;
+        rp_write = 1'($urandom);
+        rp_wdata = rand64();
+        repeat (12) begin
+          @(negedge rp_clk);
+          if (rp_ack === 1'b1 && previous !== 1'b1)
+            rises++;
+          previous = rp_ack;
+        end
+        check(rp_ack === 1'b0, $sformatf("%s: acknowledge stays high", name));
+        rp_busy = 1'b0;
+      end
+
+      // core reset of four or more edges, then reads of the register at k+3 and k+4
+      begin
+        if (after_ack) begin
+          waited = 0;
+          while (rp_ack !== 1'b1 && waited < 100) begin
+            tick();
+            waited++;
+          end
+          tick(2);
+        end else
+          tick_until(x + offset - 1);
+        rst_n = 1'b0;
+        tick(length);
+        group_clear();
+        group_src(0, 4'd5, 3'b111);
+        arm_first = 1'b1;
+        first_edge = NONE;
+        k = qedge() - 1;
+        rst_n = 1'b1;
+        while (first_edge == NONE)
+          tick();
+        check(first_edge == k + 3, $sformatf("%s: first dispatch at edge %0d, k is %0d", name, first_edge, k));
+        expect_lane(first_edge, 0, '0, '1, 3'b000, $sformatf("%s, read at k+3", name));
+        group_clear();
+        group_src(0, 4'd5, 3'b111);
+        void'(send_group(0));
+        expect_lane(k + 4, 0, expected, '1, 3'b000, $sformatf("%s, read at k+4", name));
+        tick(8);
+        check(last_access_edge == (served ? x : k + 4),
+              $sformatf("%s: model access at edge %0d, planned %0d", name, last_access_edge, served ? x : k + 4));
+        holding = 1'b0;
+      end
+    join
+
+    check(rises == 1, $sformatf("%s: rp_ack rose %0d times", name, rises));
+    if (!write)
+      check(rdata === (served ? stored : '0), $sformatf("%s: rp_rdata %h, expected %h", name, rdata,
+                                                           served ? stored : '0));
+    rp_read_expect(1'b0, 4'd5, expected, $sformatf("%s, next request", name));
+    $display("checked %s", name);
+  endtask
+
   task automatic test_reset_core();
     logic [63:0] value;
     int row;
@@ -2161,6 +2275,16 @@ module lff_tb;
       tick(150);
       regport_background(4);
     join
+    drain();
+
+    // register port request held through a short core reset
+    traffic(1'b0, 1'b0);
+    for (int w = 0; w < 2; w++) begin
+      rp_core_reset_case(1'(w), -8, 10, 1'b0);
+      rp_core_reset_case(1'(w), -1, 4, 1'b0);
+      rp_core_reset_case(1'(w), 0, 4, 1'b0);
+      rp_core_reset_case(1'(w), 0, 4, 1'b1);
+    end
     drain();
   endtask
 
