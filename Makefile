@@ -247,22 +247,79 @@ function:
 
 ci: function place-slice floorplan-check-slice equiv-slice early
 
-# scan shift through every chain of the placed netlists of both levels
+# scan shift through every chain of the final netlists of both levels
 .PHONY: scan-sim
 SCAN_SIM = $(PYTHON) scripts/scan_sim.py --simulator "$(SIMULATE)" --platform $(PLATFORM_DIR) --model tb/lff_tb_pkg.sv --model model/fakeregfile_64x64.sv
 SLICE_CHAINS = $(FLOW_BUILD)/reports/asap7/lff_slice/base/scan_chains.rpt
 TOP_CHAINS = $(FLOW_BUILD)/reports/asap7/lff_top/base/scan_chains.rpt
+SCAN_SLICE_NETLIST ?= $(SLICE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
 
-$(SLICE)/placed_dp.v: $(SLICE_RESULTS)/3_5_place_dp.odb flow/placed_netlist.tcl
-	DESIGN_DB=$< NETLIST=$@ $(ROUTER_RUN) flow/placed_netlist.tcl > $(SLICE)/placed_dp.log 2>&1
-
-$(TOP)/placed_dp.v: $(TOP_RESULTS)/3_5_place_dp.odb flow/placed_netlist.tcl
-	DESIGN_DB=$< NETLIST=$@ $(ROUTER_RUN) flow/placed_netlist.tcl > $(TOP)/placed_dp.log 2>&1
-
-scan-sim: $(SLICE)/placed_dp.v $(TOP)/placed_dp.v scripts/scan_sim.py
-	$(SCAN_SIM) --top lff_slice --netlist $(SLICE)/placed_dp.v --chains $(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_slice
-	$(SCAN_SIM) --top lff_top --netlist $(TOP)/placed_dp.v --netlist $(SLICE)/placed_dp.v --chains $(TOP_CHAINS) \
+scan-sim: $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) scripts/scan_sim.py
+	$(SCAN_SIM) --top lff_slice --netlist $(SCAN_SLICE_NETLIST) --chains $(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_slice
+	$(SCAN_SIM) --top lff_top --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_SLICE_NETLIST) --chains $(TOP_CHAINS) \
 		--block lff_slice=$(SLICE_CHAINS) --out $(BUILD)/scan_sim/lff_top
+
+# pictures of the routed layouts
+$(SLICE)/routed.png: $(SLICE)/final.def flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen DEF=$< LEF="$(KIT_LEF)" IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(SLICE)/routed_picture.log 2>&1
+
+$(TOP)/routed.png: $(TOP)/final.def flow/picture.tcl $(SLICE)/lff_slice.lef
+	@QT_QPA_PLATFORM=offscreen DEF=$< LEF="$(KIT_LEF) $(SLICE)/lff_slice.lef" IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(TOP)/routed_picture.log 2>&1
+
+# top views for chip integration, from the routed top, one corner to a session
+TOP_VIEW_INPUTS = $(TOP)/final.def $(TOP)/final.spef $(TOP)/views.sdc flow/write_abstract.tcl
+TOP_VIEW_RUN = DESIGN_DB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP)/final.spef SDC=$(TOP)/views.sdc
+
+$(TOP)/views.sdc: constraints/lff_top.sdc
+	grep -v set_driving_cell $< > $@
+
+$(TOP)/lff_top.lef $(TOP)/lff_top.slow.lib &: $(TOP_VIEW_INPUTS) $(SLICE)/lff_slice.slow.lib
+	@$(TOP_VIEW_RUN) LIBERTY="$(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib" LIBRARY_NAME=lff_top_slow \
+		LIBERTY_OUT=$(TOP)/lff_top.slow.lib LEF_OUT=$(TOP)/lff_top.lef \
+		$(ROUTER_RUN) flow/write_abstract.tcl > $(TOP)/abstract.slow.log 2>&1
+
+$(TOP)/lff_top.fast.lib: $(TOP_VIEW_INPUTS) $(SLICE)/lff_slice.fast.lib
+	@$(TOP_VIEW_RUN) LIBERTY="$(FAST_CELLS) $(SLICE)/lff_slice.fast.lib" LIBRARY_NAME=lff_top_fast \
+		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(TOP)/abstract.fast.log 2>&1
+
+$(TOP)/lff_top.typical.lib: $(TOP_VIEW_INPUTS) $(SLICE)/lff_slice.typical.lib
+	@$(TOP_VIEW_RUN) LIBERTY="$(TYPICAL_CELLS) $(SLICE)/lff_slice.typical.lib" LIBRARY_NAME=lff_top_typical \
+		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(TOP)/abstract.typical.log 2>&1
+
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(SLICE)/final.gds $(SLICE_ABSTRACT) $(TOP)/final.gds $(TOP)/lff_top.lef \
+		$(TOP)/lff_top.slow.lib $(TOP)/lff_top.typical.lib $(TOP)/lff_top.fast.lib
+	rm -rf $(HANDOFF)
+	@for level in lff_slice lff_top; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$$level.*.lib $(HANDOFF)/$$level/; \
+		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+		for mode in $(MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
+	done
+	cp $(SRAM_SLOW) $(SRAM_FAST) $(HANDOFF)/lff_slice/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@echo hand-off views in $(HANDOFF)
+
+# every level from its sources to GDS, the whole sign-off of the slice and then of the top, and the own checks
+# (make -k signoff runs every check even where one fails)
+.PHONY: signoff signoff-slice signoff-top own-checks
+.NOTPARALLEL: signoff
+signoff: signoff-slice signoff-top own-checks
+
+signoff-slice: $(SLICE)/final.gds $(SLICE_ABSTRACT)
+	signoff run signoff/lff_slice.toml -j $(THREADS)
+
+signoff-top: $(TOP)/final.gds signoff-slice
+	signoff run signoff/lff_top.toml -j $(THREADS)
+
+own-checks:
+	$(MAKE) --no-print-directory -k scan-sim checks clock-report-slice clock-report-top flat-timing bumps idle-ratio ir-total
 
 include scripts/checks.mk
 include flow/timing.mk

@@ -149,6 +149,26 @@ the table give the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - slice-route-1
+     - 1560db2, first clock tree and route
+     - lff_slice
+     - whole sign-off
+     - +79.4
+     - 0
+     - +14.6
+     - 0 (global route)
+     - 0
+     - 1,759 (cells)
+   * - slice-route-1
+     - ef68f9a, M5 pitch 2.16 um
+     - lff_slice
+     - whole sign-off
+     - +74.9
+     - 0
+     - +13.9
+     - 0 (global route)
+     - 0
+     - 1,759.3 (cells)
 
 Records
 -------
@@ -161,3 +181,4 @@ Records
 * ``top-placement-4.rst``: registers moved after global placement, and what each move costs the routes
 * ``top-placement-5.rst``: registers held before global placement, dropped
 * ``top-placement-6.rst``: column registers over their slices, the flow in use
+* ``slice-route-1.rst``: the slice's clock tree, routing and first whole sign-off
