@@ -38,4 +38,4 @@ ROUTER_RUN = $(ROUTER) -no_init -threads $(THREADS) -exit
 
 # gate-level simulation, with the timing of the kit's cell models off
 SIMULATOR := $(shell command -v poppy)
-SIMULATE = $(SIMULATOR) sim -nospecify
+SIMULATE = $(SIMULATOR) sim -nospecify --threads $(THREADS)
