@@ -323,3 +323,4 @@ own-checks:
 
 include scripts/checks.mk
 include flow/timing.mk
+include scripts/power.mk

@@ -163,13 +163,88 @@ scan test ``scan_en`` and ``test_mode`` must be low.
 Bumps and power
 ---------------
 
-Power enters at bumps on a 50 um pitch across the whole outline, with VDD and
-VSS alternating along every row and column. The bump array is drawn from the
-final outline and lands on the M9 and M8 mesh of the top. The static IR drop
-from the bumps to every cell stays within the specification's 3% per rail at
-1.25 times peak power. Drop in the package and on the chip's side of the bumps
-is not part of that figure. Power figures that count the SRAMs are estimates,
-because each SRAM is counted at 1.2 mW for want of characterized power.
+Power enters at bumps on a 50 um pitch, VDD and VSS alternating along every
+row and column, in an array centred on the die. The array follows the outline:
+the die of 470.016 x 179.28 um holds 9 columns and 3 rows, 14 VDD and 13 VSS
+bumps. A pair of M9 straps runs under every bump column and a pair of M8 straps
+along every bump row, the VSS strap of each pair to the west or south. Each
+bump connects to the M9 strap of its own net, whose centre lies 0.6 um east of
+the bump column for VDD and 2.0 um west of it for VSS.
+
+.. list-table:: Bumps by row (y) and column (x), north row first, centres in um
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - 35.008
+     - 85.008
+     - 135.008
+     - 185.008
+     - 235.008
+     - 285.008
+     - 335.008
+     - 385.008
+     - 435.008
+   * - 139.64
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 89.64
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 39.64
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The top's sign-off configuration feeds its grid at these bumps, one point a
+bump on the M9 strap of its net at the bump's row. ``make bumps`` fails when
+those points or the table above differ from what ``scripts/bumps.py`` derives
+from the die area of the top's flow configuration and the strap offsets of its
+grid script. ``python3 scripts/bumps.py --toml`` and ``--rst`` print them
+again after the outline or the grid changes.
+
+The specification allows a static drop of 3% of the supply per rail at 1.25
+times the peak workload's power, which is 2.4% at the measured power, shared
+as 1.8% for the top and 0.6% for the slice (plan, section Power grid). The
+drops of the two levels add, so ``make ir-total`` adds, for each rail and each
+slice copy, the top's worst drop at that copy's supply pins to the copy's own
+worst drop. It compares the worst sum, or the top cells' own drop where that is
+larger, with 2.4%, and prints it scaled by 1.25 against 3%. Drop in the package
+and on the chip's side of the bumps is not part of that figure.
+
+The analysis runs at the typical corner (0.7 V) with the activity of the
+workload run of the testbench on the final netlists. Each slice copy takes its
+own activity and is fed over all nodes of its M6 supply pins. At the top each
+copy draws its standard-cell power plus its SRAMs, spread over its pins, from
+the grid fed at the bump points above. M8 and M9 take M7's 0.40 ohm a square,
+because the kit gives them no resistance. Each SRAM counts 1.2 mW for want of
+characterized power, so every drop figure is an estimate.
+
+``make idle-ratio`` compares the standard-cell power of the top and of all
+eight slice copies, SRAMs excluded, in the idle run of the testbench (both
+threads stalled, clock running, random data with valid low) with that of the
+workload run, against the specification's 15%. Both checks fail when the
+activity of a level covers less than 95% of its pins.
 
 Slice port budgets
 ------------------

@@ -85,6 +85,38 @@ lib = { slow = "build/views/fakeregfile_64x64_slow.lib", typical = "build/views/
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# bumps on a 50 um pitch, each fed on the M9 strap of its net under it (python3 scripts/bumps.py --toml)
+sources.VDD = [
+  ["M9", 35.608, 39.640],
+  ["M9", 135.608, 39.640],
+  ["M9", 235.608, 39.640],
+  ["M9", 335.608, 39.640],
+  ["M9", 435.608, 39.640],
+  ["M9", 85.608, 89.640],
+  ["M9", 185.608, 89.640],
+  ["M9", 285.608, 89.640],
+  ["M9", 385.608, 89.640],
+  ["M9", 35.608, 139.640],
+  ["M9", 135.608, 139.640],
+  ["M9", 235.608, 139.640],
+  ["M9", 335.608, 139.640],
+  ["M9", 435.608, 139.640],
+]
+sources.VSS = [
+  ["M9", 83.008, 39.640],
+  ["M9", 183.008, 39.640],
+  ["M9", 283.008, 39.640],
+  ["M9", 383.008, 39.640],
+  ["M9", 33.008, 89.640],
+  ["M9", 133.008, 89.640],
+  ["M9", 233.008, 89.640],
+  ["M9", 333.008, 89.640],
+  ["M9", 433.008, 89.640],
+  ["M9", 83.008, 139.640],
+  ["M9", 183.008, 139.640],
+  ["M9", 283.008, 139.640],
+  ["M9", 383.008, 139.640],
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
