@@ -117,7 +117,7 @@ into the channels and the band, which left the worst path 532 ps short. At
 and the worst path to 120 ps short, with no repair of timing yet.
 
 The bumps stand 50 apart in 9 columns and 3 rows, centred on the die (columns
-from x = 35.0, rows from y = 37.48), VDD and VSS alternating along every row
+from x = 35.0, rows from y = 39.64), VDD and VSS alternating along every row
 and column.
 
 Register placement
@@ -193,9 +193,9 @@ Power grid
      - onto the slices' M6 pins and the strip's grid
    * - top
      - M8, M9
-     - 1.6, 1.0 apart
-     - 50 (pair)
-     - mesh under the bump rows (M8) and columns (M9)
+     - 2.0, 1.0 apart
+     - 6.25 (pair)
+     - mesh fed at the bumps, a pair under each bump row (M8) and column (M9)
 
 The slice's M5 pairs start 2.7 from the core's west edge, which keeps every
 pair clear of the SRAM edges. A strap that only grazes an SRAM's supply bar
@@ -204,6 +204,15 @@ M9 vias 0.114, since the default arrays break the kit's via rules.
 
 The top's M9 straps are its supply pins, as the slice's M6 straps are the
 slice's.
+
+The top's M8 and M9 straps were first drawn as one 1.6 um pair under each bump
+row and column. With the bumps as the only feed points that mesh dropped 4.9%
+on VDD and 6.8% on VSS from the bumps to the top's cells and slice pins,
+against the top's share of 1.8%. Filled with 2 um pairs every 6.25 um, out to
+the core's edges, and with each bump's 16 um pad feeding every strap of its
+net under it, the same placed top with the same activity drops 0.97% and
+1.30% (runs/top-grid-1). M7 at twice its strap density took a further 0.1 to
+0.2 points off, which is not worth its vertical tracks over the slices.
 
 The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
 channels between the SRAM columns hold the SRAMs' clock buffers and the hold

@@ -166,10 +166,13 @@ Bumps and power
 Power enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, in an array centred on the die. The array follows the outline:
 the die of 470.016 x 179.28 um holds 9 columns and 3 rows, 14 VDD and 13 VSS
-bumps. A pair of M9 straps runs under every bump column and a pair of M8 straps
-along every bump row, the VSS strap of each pair to the west or south. Each
-bump connects to the M9 strap of its own net, whose centre lies 0.6 um east of
-the bump column for VDD and 2.0 um west of it for VSS.
+bumps. M8 and M9 carry only power and are filled with pairs of 2 um straps
+every 6.25 um, an eighth of the bump pitch, so that one pair lies under every
+bump row (M8) and column (M9), the VSS strap of each pair to the west or south.
+Each bump is taken as a 16 um square pad, which joins every M9 strap of its
+own net that it covers: two or three straps, whose centres lie 0.5 um east of
+the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
+6.25 um on either side for VSS.
 
 .. list-table:: Bumps by row (y) and column (x), north row first, centres in um
    :header-rows: 1
@@ -216,8 +219,9 @@ the bump column for VDD and 2.0 um west of it for VSS.
      - VSS
      - VDD
 
-The top's sign-off configuration feeds its grid at these bumps, one point a
-bump on the M9 strap of its net at the bump's row. ``make bumps`` fails when
+The top's sign-off configuration feeds its grid at these bumps, with a point
+on each M9 strap under a bump's pad at the pad's centre row and a third of the
+pad above and below it. ``make bumps`` fails when
 those points or the table above differ from what ``scripts/bumps.py`` derives
 from the die area of the top's flow configuration and the strap offsets of its
 grid script. ``python3 scripts/bumps.py --toml`` and ``--rst`` print them

@@ -182,3 +182,4 @@ Records
 * ``top-placement-5.rst``: registers held before global placement, dropped
 * ``top-placement-6.rst``: column registers over their slices, the flow in use
 * ``slice-route-1.rst``: the slice's clock tree, routing and first whole sign-off
+* ``top-grid-1.rst``: the top's M8 and M9 mesh against the bumps

@@ -8,7 +8,12 @@ import sys
 from pathlib import Path
 
 COMMAND = "python3 scripts/bumps.py"
-HEADER = f"# bumps on a 50 um pitch, each fed on the M9 strap of its net under it ({COMMAND} --toml)"
+HEADER = f"# bumps on a 50 um pitch, each a 16 um pad fed on every M9 strap of its net under it ({COMMAND} --toml)"
+
+# a bump's pad is taken as a 16 um square; it joins every M9 strap of its net that it covers, and each
+# such strap gets a feed point at the pad's centre row and at a third of the pad above and below it
+PAD = 16.0
+PAD_ROWS = (-PAD / 3, 0.0, PAD / 3)
 
 # the grid generator lays the ground strap of each pair first; the drop analysis stops on a source off its net
 PAIR = ("VSS", "VDD")
@@ -29,23 +34,26 @@ def read_area(config, name):
 
 
 def read_stripe(pdn, layer):
-    """Centres of the two straps of a pair, relative to the bump line they follow."""
+    """Centres of the two straps of a pair, relative to the bump line they follow.
+
+    The pitch is the bump pitch or a whole fraction of it, so that a pair stands at the same place under every bump line.
+    """
     match = re.search(rf"^add_pdn_stripe\s+-grid\s+top\s+-layer\s+{layer}\s+(.*?)(?<!\\)$", pdn, re.M | re.S)
     if not match:
         fail(f"no {layer} stripe in the grid script")
     options = match.group(1).replace("\\\n", " ")
     width = re.search(r"-width\s+([\d.]+)", options)
     spacing = re.search(r"-spacing\s+([\d.]+)", options)
-    pitch = re.search(r"-pitch\s+(\S+)", options)
-    offset = re.search(r"-offset\s+\[expr\s+\{\$first_\w+\s*-\s*([\d.]+)\s*-\s*\[\$core [xy]Min\]\s*/\s*1000\.0\}\]", options)
+    pitch = re.search(r"-pitch\s+(\$bump_pitch|\[expr\s+\{\$bump_pitch\s*/\s*\d+\}\])", options)
+    offset = re.search(r"-offset\s+\[expr\s+\{(?:fmod\()?\$first_\w+\s*-\s*([\d.]+)\s*-\s*\[\$core [xy]Min\]\s*/\s*1000\.0"
+                       r"(?:,\s*\$bump_pitch\s*/\s*\d+\))?\}\]", options)
     if not (width and spacing and pitch and offset):
-        fail(f"cannot read width, spacing, pitch and offset of the {layer} stripe")
-    if pitch.group(1) != "$bump_pitch":
-        fail(f"the {layer} stripe does not follow the bump pitch")
+        fail(f"cannot read width, spacing, pitch and offset of the {layer} stripe, or its pitch is no whole fraction of the bump pitch")
     width = float(width.group(1))
     step = width + float(spacing.group(1))
     back = float(offset.group(1))
-    return {PAIR[0]: -back, PAIR[1]: -back + step}, width
+    repeat = re.search(r"/\s*(\d+)", pitch.group(1))
+    return {PAIR[0]: -back, PAIR[1]: -back + step}, width, int(repeat.group(1)) if repeat else 1
 
 
 def bump_plan(config_path, pdn_path):
@@ -70,8 +78,9 @@ def bump_plan(config_path, pdn_path):
     xs = [first_x + column * pitch for column in range(columns)]
     ys = [first_y + row * pitch for row in range(rows)]
 
-    m9, m9_width = read_stripe(pdn, "M9")
+    m9, m9_width, m9_repeat = read_stripe(pdn, "M9")
     read_stripe(pdn, "M8")
+    m9_pitch = pitch / m9_repeat
     for x in xs:
         for net in PAIR:
             centre = x + m9[net]
@@ -84,15 +93,19 @@ def bump_plan(config_path, pdn_path):
     for row, y in enumerate(ys):
         for column, x in enumerate(xs):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            bumps.append({"row": row, "column": column, "x": x, "y": y, "net": net,
-                          "feed": ("M9", round(x + m9[net], 3), round(y, 3))})
+            centres = [x + m9[net] + step * m9_pitch for step in range(-m9_repeat, m9_repeat + 1)]
+            under = [centre for centre in centres if abs(centre - x) <= PAD / 2 - m9_width / 2]
+            if not under:
+                fail(f"the {net} bump at {x:.3f}, {y:.3f} covers no strap of its net")
+            feeds = [("M9", round(centre, 3), round(y + shift, 3)) for centre in under for shift in PAD_ROWS]
+            bumps.append({"row": row, "column": column, "x": x, "y": y, "net": net, "feeds": feeds})
     return bumps, xs, ys, m9_width
 
 
 def toml_lines(bumps):
     lines = [HEADER]
     for net in ("VDD", "VSS"):
-        points = [bump["feed"] for bump in bumps if bump["net"] == net]
+        points = [feed for bump in bumps if bump["net"] == net for feed in bump["feeds"]]
         lines.append(f"sources.{net} = [")
         lines += [f'  ["{layer}", {x:.3f}, {y:.3f}],' for layer, x, y in points]
         lines.append("]")
@@ -154,13 +167,13 @@ def main():
         print("\n".join(toml_lines(bumps)))
     if args.rst:
         print("\n".join(rst_lines(bumps, xs, ys)))
-    # a source as wide as the strap, one point a bump as in sign-off
+    # a source as wide as the strap at each feed point, as in sign-off
     if args.vsrc:
         folder = Path(args.vsrc)
         folder.mkdir(parents=True, exist_ok=True)
         for net, volts in (("VDD", args.supply), ("VSS", 0.0)):
-            rows = [f"{bump['feed'][1]:.3f}, {bump['feed'][2]:.3f}, {strap_width:.3f}, {volts:.3f}\n"
-                    for bump in bumps if bump["net"] == net]
+            rows = [f"{feed[1]:.3f}, {feed[2]:.3f}, {strap_width:.3f}, {volts:.3f}\n"
+                    for bump in bumps if bump["net"] == net for feed in bump["feeds"]]
             (folder / f"{net}.vsrc").write_text("".join(rows))
 
     matched = True

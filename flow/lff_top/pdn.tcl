@@ -3,7 +3,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# strip and channel cells, M7 over everything, and an M8/M9 mesh under the 50 um bump rows and columns
+# strip and channel cells, M7 over everything, and an M8/M9 mesh fed at the 50 um bumps
 set bump_pitch 50.0
 set core [[ord::get_db_block] getCoreArea]
 set die [[ord::get_db_block] getDieArea]
@@ -18,10 +18,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $bump_pitch \
-    -offset [expr {$first_row - 2.0 - [$core yMin] / 1000.0}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $bump_pitch \
-    -offset [expr {$first_column - 2.0 - [$core xMin] / 1000.0}]
+# M8 and M9 carry only power, so they are filled with pairs at an eighth of the bump pitch, one pair under each
+# bump row and column; 2 um is the widest strap that the layers allow
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
+    -offset [expr {fmod($first_row - 2.5 - [$core yMin] / 1000.0, $bump_pitch / 8)}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
+    -offset [expr {fmod($first_column - 2.5 - [$core xMin] / 1000.0, $bump_pitch / 8)}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
