@@ -91,6 +91,10 @@ module lff_model
   logic [7:0] ff   [2][16][8];
   logic [7:0] arch [2][16][8];
 
+  // test mode holds the sram read enable low, so a retire then writes unknown bytes
+  logic ff_known   [2][16][8];
+  logic arch_known [2][16][8];
+
   // rob store per bus and row: byte of lane l and slice s at 64*l + 8*s, its live bit at 8*l + s
   logic [511:0] rob       [6][64];
   logic [63:0]  rob_alive [6][64];
@@ -111,6 +115,7 @@ module lff_model
   logic [2:0]  rd_pend   [3][16];
   logic [8:0]  rd_tag    [3][16][3];
   logic [63:0] rd_ff     [3][16];
+  logic [7:0]  rd_ff_known [3][16];
 
   // dispatch group for the table update
   logic       dq_valid = 1'b0;
@@ -134,6 +139,7 @@ module lff_model
   logic [3:0] g2_reg [8];
   logic [2:0] g2_fields [8];
   logic [7:0] g2_byte [8][8];
+  logic       g2_read;
 
   // flushes by age
   logic [2:0] fl_valid = 3'b000;
@@ -207,6 +213,8 @@ module lff_model
         for (int s = 0; s < 8; s++) begin
           ff[t][r][s] = '0;
           arch[t][r][s] = '0;
+          ff_known[t][r][s] = 1'b1;
+          arch_known[t][r][s] = 1'b1;
         end
       end
     for (int b = 0; b < 6; b++)
@@ -235,6 +243,9 @@ module lff_model
     logic        in_reset;
     logic [7:0]  ff_next   [2][16][8];
     logic [7:0]  arch_next [2][16][8];
+    logic        ff_known_next   [2][16][8];
+    logic        arch_known_next [2][16][8];
+    logic [7:0]  lane_known;
     logic        pend_next [2][16][3];
     logic [8:0]  tag_next  [2][16][3];
     logic [63:0] lane_data;
@@ -273,6 +284,8 @@ module lff_model
 
     ff_next = ff;
     arch_next = arch;
+    ff_known_next = ff_known;
+    arch_known_next = arch_known;
     pend_next = pending;
     tag_next = ptag;
     access_valid <= 1'b0;
@@ -283,6 +296,7 @@ module lff_model
     for (int i = 0; i < 16; i++) begin
       if (rd_valid[2][i]) begin
         lane_data = rd_ff[2][i];
+        lane_known = rd_ff_known[2][i];
         lane_owed = '0;
         lane_tag = '0;
         for (int f = 0; f < 3; f++) begin
@@ -296,8 +310,10 @@ module lff_model
                     rh_tag[age_slot][b] == rd_tag[2][i][f] && rh_fields[age_slot][b][f]) begin
                   forwarded = 1'b1;
                   for (int s = 0; s < 8; s++)
-                    if (field_of(s) == f)
+                    if (field_of(s) == f) begin
                       lane_data[8*s +: 8] = rh_data[age_slot][b][8*s +: 8];
+                      lane_known[s] = 1'b1;
+                    end
                 end
               end
             end
@@ -308,7 +324,7 @@ module lff_model
           end
         end
         opnd_data[64*i +: 64] <= lane_data;
-        opnd_data_known[i] <= 1'b1;
+        opnd_data_known[i] <= &lane_known;
         if (!in_reset) begin
           opnd_owed[3*i +: 3] <= lane_owed;
           opnd_tag[27*i +: 27] <= lane_tag;
@@ -330,6 +346,8 @@ module lff_model
           for (int s = 0; s < 8; s++) begin
             ff_next[tt][rr][s] = '0;
             arch_next[tt][rr][s] = '0;
+            ff_known_next[tt][rr][s] = 1'b1;
+            arch_known_next[tt][rr][s] = 1'b1;
           end
         end
       for (int b = 0; b < 6; b++)
@@ -361,8 +379,10 @@ module lff_model
             if (rh_fields[1][b][f] && pending[t][r][f] && ptag[t][r][f] == rh_tag[1][b]) begin
               pend_next[t][r][f] = 1'b0;
               for (int s = 0; s < 8; s++)
-                if (field_of(s) == f)
+                if (field_of(s) == f) begin
                   ff_next[t][r][s] = byte_of(rh_data[1][b], s);
+                  ff_known_next[t][r][s] = 1'b1;
+                end
             end
           end
         end
@@ -381,9 +401,9 @@ module lff_model
               $error("lff_model: retire of row %0d entry %0d reads a byte no live result wrote", g1_row, e);
       end
 
-      // rob writes at E2
+      // rob writes at E2, none in test mode
       for (int b = 0; b < 6; b++) begin
-        if (rh_valid[1][b] && rh_dst[1][b]) begin
+        if (rh_valid[1][b] && rh_dst[1][b] && !test_mode) begin
           for (int s = 0; s < 8; s++)
             if (rh_fields[1][b][field_of(s)]) begin
               rob[b][rh_tag[1][b][8:3]][64*rh_tag[1][b][2:0] + 8*s +: 8] <= byte_of(rh_data[1][b], s);
@@ -397,8 +417,10 @@ module lff_model
         for (int e = 0; e < 8; e++)
           if (g2_we[e])
             for (int s = 0; s < 8; s++)
-              if (g2_fields[e][field_of(s)])
+              if (g2_fields[e][field_of(s)]) begin
                 arch_next[g2_thread][g2_reg[e]][s] = g2_byte[e][s];
+                arch_known_next[g2_thread][g2_reg[e]][s] = g2_read;
+              end
       end
 
       // recovery copy at F0+3
@@ -406,8 +428,10 @@ module lff_model
         t = fl_thread[2];
         /* verilator unroll_disable */
         for (int rr = 0; rr < 16; rr++) begin
-          for (int s = 0; s < 8; s++)
+          for (int s = 0; s < 8; s++) begin
             ff_next[t][rr][s] = arch[t][rr][s];
+            ff_known_next[t][rr][s] = arch_known[t][rr][s];
+          end
           for (int f = 0; f < 3; f++)
             pend_next[t][rr][f] = 1'b0;
         end
@@ -420,12 +444,18 @@ module lff_model
         access_thread <= acc_thread;
         access_reg <= acc_reg;
         access_wdata <= acc_wdata;
-        for (int s = 0; s < 8; s++)
+        acc_rbyte_known <= 1'b1;
+        for (int s = 0; s < 8; s++) begin
           acc_rbyte[8*s +: 8] <= arch[acc_thread][acc_reg][s];
+          if (!arch_known[acc_thread][acc_reg][s])
+            acc_rbyte_known <= 1'b0;
+        end
         if (acc_write)
           for (int s = 0; s < 8; s++) begin
             ff_next[acc_thread][acc_reg][s] = byte_of(acc_wdata, s);
             arch_next[acc_thread][acc_reg][s] = byte_of(acc_wdata, s);
+            ff_known_next[acc_thread][acc_reg][s] = 1'b1;
+            arch_known_next[acc_thread][acc_reg][s] = 1'b1;
           end
       end
 
@@ -449,6 +479,7 @@ module lff_model
           rd_pend[k][i] <= rd_pend[k-1][i];
           rd_tag[k][i] <= rd_tag[k-1][i];
           rd_ff[k][i] <= rd_ff[k-1][i];
+          rd_ff_known[k][i] <= rd_ff_known[k-1][i];
         end
 
       // new reads see the table and future file after this edge
@@ -460,8 +491,10 @@ module lff_model
           r = disp_src_reg[4*i +: 4];
           rd_thread[0][i] <= disp_thread;
           rd_fields[0][i] <= disp_src_fields[3*i +: 3];
-          for (int s = 0; s < 8; s++)
+          for (int s = 0; s < 8; s++) begin
             rd_ff[0][i][8*s +: 8] <= ff_next[t][r][s];
+            rd_ff_known[0][i][s] <= ff_known_next[t][r][s];
+          end
           for (int f = 0; f < 3; f++) begin
             logic       found;
             logic [8:0] found_tag;
@@ -521,6 +554,7 @@ module lff_model
       g2_reg <= g1_reg;
       g2_fields <= g1_fields;
       g2_byte <= sram_byte;
+      g2_read <= !test_mode;
       g1_valid <= ret_valid;
       g1_thread <= ret_thread;
       g1_row <= ret_row;
@@ -545,7 +579,7 @@ module lff_model
       core_done <= 1'b1;
       if (!acc_write) begin
         core_rdata <= acc_rbyte;
-        core_rdata_known <= 1'b1;
+        core_rdata_known <= acc_rbyte_known;
       end
     end
     acc_made <= acc_copied && !in_reset;
@@ -589,6 +623,8 @@ module lff_model
 
     ff <= ff_next;
     arch <= arch_next;
+    ff_known <= ff_known_next;
+    arch_known <= arch_known_next;
     pending <= pend_next;
     ptag <= tag_next;
   end

@@ -1622,14 +1622,23 @@ module lff_tb;
     #0.2 trst_n = 1'b0;
     rst_n = 1'b0;
     rp_rst_n = 1'b0;
+
+    // rp_rst_n stays low for four rp_clk edges, or the model never starts checking the register port
+    fork
+      begin
+        repeat (4) @(posedge rp_clk);
+        @(negedge rp_clk);
+        rp_rst_n = 1'b1;
+      end
+    join_none
     repeat (12) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge rp_clk);
-    rp_rst_n = 1'b1;
     if (!hold_tap_reset)
       trst_n = 1'b1;
     tap_known = 1'b1;
+    wait (rp_rst_n === 1'b1);
   endtask
 
   task automatic core_reset(input int cycles);
@@ -1972,6 +1981,7 @@ module lff_tb;
     longint n;
     logic [63:0] value;
     logic [63:0] data;
+    logic [63:0] kept [2][16];
     default_profile();
     tick(4);
 
@@ -1982,6 +1992,33 @@ module lff_tb;
         rp_access(1'b1, 1'(t), 4'(r), data, value);
         rp_read_expect(1'(t), 4'(r), data, "register port write and read back");
       end
+
+    // writes to every register of one thread leave the other thread's registers in both files
+    auto_res = 1'b1;
+    for (int r = 0; r < 16; r++) begin
+      kept[0][r] = rand64();
+      rp_access(1'b1, 1'b0, 4'(r), kept[0][r], value);
+    end
+    for (int kept_thread = 0; kept_thread < 2; kept_thread++) begin
+      for (int r = 0; r < 16; r++) begin
+        kept[1 - kept_thread][r] = rand64();
+        rp_access(1'b1, 1'(1 - kept_thread), 4'(r), kept[1 - kept_thread][r], value);
+      end
+      for (int r = 0; r < 16; r++)
+        rp_read_expect(1'(kept_thread), 4'(r), kept[kept_thread][r],
+                       $sformatf("thread %0d register %0d after a write to thread %0d", kept_thread, r, 1 - kept_thread));
+      group_clear();
+      for (int r = 0; r < 16; r++)
+        group_src(r, 4'(r), 3'b111);
+      void'(send_group(kept_thread));
+      for (int r = 0; r < 16; r++)
+        expect_lane(qedge(), r, kept[kept_thread][r], '1, 3'b000,
+                    $sformatf("thread %0d future file after writes to thread %0d", kept_thread, 1 - kept_thread));
+      tick(8);
+    end
+    settle(0);
+    settle(1);
+    auto_res = 1'b0;
 
     // R7
     tick();
@@ -2169,6 +2206,7 @@ module lff_tb;
 
   task automatic test_reset_core();
     logic [63:0] value;
+    logic [63:0] captured [8];
     int row;
     default_profile();
     traffic(1'b1, 1'b1);
@@ -2223,8 +2261,35 @@ module lff_tb;
     tick(100);
     drain();
 
-    // test mode with the core idle and a register port request held after its acknowledge
+    // scan capture of a retire group. Test mode holds the sram read enable low, and a disabled read returns
+    // unknown data, which can match a stored byte by chance, so each slice needs only one byte that differs.
     traffic(1'b0, 1'b0);
+    group_clear();
+    for (int j = 0; j < 8; j++)
+      group_dst(j, 4'(8 + j), 3'b111, rand64(), 1'b1);
+    row = send_group(0);
+    tick(12);
+    check(row_of(0, head_seq[0]) == row && retire_limit(0, qedge()) == 7, "bench: scan capture row cannot retire");
+    test_mode = 1'b1;
+    send_retire(0, 7);
+    tick_until(qedge() + 4);
+    test_mode = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      rp_access(1'b0, 1'b0, 4'(8 + j), '0, value);
+      captured[j] = value;
+    end
+    for (int s = 0; s < 8; s++) begin
+      bit differs;
+      differs = 1'b0;
+      for (int j = 0; j < 8; j++)
+        if (captured[j][8*s +: 8] !== op_data[8 * row + j][8*s +: 8])
+          differs = 1'b1;
+      check(differs, $sformatf("scan capture: slice %0d retired the stored results with its srams disabled", s));
+    end
+    $display("checked retire in scan capture: register 8 reads %h, stored %h", captured[0], op_data[8 * row]);
+    tick();
+
+    // test mode with the core idle and a register port request held after its acknowledge
     auto_res = 1'b0;
     @(negedge rp_clk);
     rp_write = 1'b0;
