@@ -186,13 +186,21 @@ $(TOP)/timing.%.rpt: $(TOP_RESULTS)/3_5_place_dp.odb constraints/lff_top.%.sdc c
 	mv $@.log $@
 	@grep "^timing:" $@
 
+# global route of the placed top, with its overflow by layer and region
+.PHONY: route-check-top
+route-check-top: $(TOP_RESULTS)/3_5_place_dp.odb flow/lff_top/congestion.tcl flow/lff_top/route_layers.tcl
+	@DESIGN_DB=$< ROUTING_TCL=flow/lff_top/route_layers.tcl REPORT=$(TOP)/congestion.rpt \
+		$(ROUTER_RUN) flow/lff_top/congestion.tcl > $(TOP)/congestion.log 2>&1; status=$$?; \
+		grep "^route:" $(TOP)/congestion.log; \
+		[ $$status -eq 0 ] || { grep -v "^\[INFO" $(TOP)/congestion.log | grep -v "^route:" | tail -5; exit 1; }
+
 # clock tree, routing and finishing of the top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl flow/lff_top/cts_post.tcl
 	$(TOP_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lff_top/route_layers.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -88,36 +88,70 @@ Top
    * - Item
      - Value
    * - synthesized cells
-     - 41,885 cells, 6,959 registers
+     - 41,891 cells, 6,959 registers
    * - channel between slices
-     - 6.912 (4 x 1.728)
+     - 8.64 (5 x 1.728)
    * - die width
-     - 3.456 + 8 x 51.84 + 7 x 6.912 + 3.456 = 470.016
+     - 3.456 + 8 x 51.84 + 7 x 8.64 + 3.456 = 482.112
    * - band under the slices
      - 2.7
    * - north strip
-     - 40.5 (150 rows)
+     - 54.0 (200 rows)
    * - die height
-     - 2.16 + 2.7 + 131.76 + 40.5 + 2.16 = 179.28
+     - 2.16 + 2.7 + 131.76 + 54.0 + 2.16 = 192.78
    * - aspect
-     - 470.016 / 179.28 = 2.62
+     - 482.112 / 192.78 = 2.50
+
+The strip's height is set by its east-west wiring, not by its cells. Only M2,
+M4 and M6 run east-west in the strip, since the slices block M2 to M6 over
+their area, M7 is vertical and M8 and M9 carry only power. At pitches of
+0.039, 0.048 and 0.064 they give 62 tracks per um of height. Global routing
+keeps back a quarter of M2, 0.15 of M4 and 0.10 of M6
+(``flow/lff_top/route_layers.tcl``), and with the M6 straps' share taken off
+about 50 tracks per um are left, so 54.0 offers about 2,700. In the middle of
+the strip the pin spans of up to about 2,200 nets cross a vertical line, the
+least that routing needs there, so the strip is about 80% full at its busiest
+before any detour. At 40.5 with the committed grid it offered about 1,700
+tracks, and global routing overflowed by 146,958.
+
+The strip is as tall as the die's aspect allows. The floorplan check holds
+the aspect to at least 2.5, the project's reading of "about 3:1", and the
+channels are the widest multiple of 1.728 below the specification's 10, so
+that the die is as wide as the slices and channels allow. The strip then holds
+9,035 um\ :sup:`2` of placed cells, 35% of its area, and global placement
+runs at a density of 0.45 so that the compare logic is not packed into the
+few bins that the routes then cannot serve.
 
 Each channel carries about 90 of the 626 south control pins on M5 and M7, two
-tracks apart, against 72 + 54 = 126 places. ``res_valid`` stands in the
-middle channel, between slices 3 and 4, because it reaches all eight slices.
-The band under the slices holds the buffers of the 1,408 south data ports
-straight below their slice pins. Without it the buffers were legalized into
-the strip, and a 2 um connection became a 250 um detour.
+tracks apart, against 90 + 67 = 157 places. The operand lanes stand in lane
+order from west to east, and the 114 result control pins between lanes 7 and
+8, mostly in the middle channel, because the result stages that they feed sit
+near the middle of the strip and reach the tag checks of every lane. In the
+east channel every result tag crossed the east half of the strip twice.
+``res_valid`` also stands in the middle channel, between slices 3 and 4,
+because it reaches all eight slices. The band under the slices holds the
+buffers of the 1,408 south data ports straight below their slice pins.
+Without it the buffers were legalized into the strip, and a 2 um connection
+became a 250 um detour.
+
+About 90 control nets leave each channel at its north end and turn into the
+strip's lowest rows. A soft placement blockage over each channel mouth,
+10.8 high (40 rows) from the first row above the slices and reaching 12.96 (a
+channel and a half) to either side, keeps global placement's cells out of the
+rows where the turns run. Legalization and the repairs may still place cells
+there. Soft blockages are used because every row holds fixed taps, which a
+blockage with a density limit would cover.
 
 The strip was first drawn 30.24 high. After placement it held
 7,980 um\ :sup:`2` of cells (57%), the placer's routing estimate put its top
 5% of bins at 1.58 times the horizontal capacity, and column registers spilled
 into the channels and the band, which left the worst path 532 ps short. At
-40.5 the same logic fills 42% (7,870 um\ :sup:`2`), the estimate falls to 1.30
-and the worst path to 120 ps short, with no repair of timing yet.
+40.5 the same logic filled 42% and placed timing closed after repair, but
+global routing overflowed as above. The run records top route 1 to 5 give the
+steps to 54.0.
 
 The bumps stand 50 apart in 9 columns and 3 rows, centred on the die (columns
-from x = 35.0, rows from y = 39.64), VDD and VSS alternating along every row
+from x = 41.056, rows from y = 46.39), VDD and VSS alternating along every row
 and column.
 
 Register placement
@@ -139,8 +173,8 @@ register that lies outside the strip over its slice to the x of the slice
 pin that it drives, or to the nearest x over the slice where it drives no
 pin, and leaves it in its row. The inverter between the register and the pin
 goes with it, and the buffers on that path are removed, so that the repair
-buffers the longer input side. At depth 4 this moves 563 of the 3,176 column
-cells, most of them for slices 0, 1 and 7.
+buffers the longer input side. In the 54.0 strip this moves 351 of the 3,176
+column cells, most of them for slices 0, 1, 2 and 6.
 
 Setup is then repaired in the placement stage (``flow/repair_placed.tcl``,
 after the repair of slew and load), and detailed placement legalizes what
@@ -182,10 +216,20 @@ Power grid
      - 4.32 (pair)
      - straps and supply pins
    * - top
-     - M1, M2, M5, M6
-     - as the slice
-     - as the slice
-     - strip, channels and band
+     - M1
+     - 0.018
+     - 0.54 (per net)
+     - cell rails, no M2 followpins
+   * - top
+     - M3
+     - 0.09, 0.054 apart
+     - 4.32 (pair)
+     - straps of the strip, channels and band
+   * - top
+     - M6
+     - 0.288, 0.096 apart
+     - 8.64 (pair)
+     - straps between M3 and M7
    * - top
      - M7
      - 0.544, 0.32 apart
@@ -204,6 +248,22 @@ M9 vias 0.114, since the default arrays break the kit's via rules.
 
 The top's M9 straps are its supply pins, as the slice's M6 straps are the
 slice's.
+
+The top's grid below M7 keeps off the strip's east-west layers. With the
+slice's pattern (M1 and M2 rails, M5 and M6 pairs every 4.32) the M2 rails took
+one M2 track in seven, and the via stack from the rails to each M5 strap put
+an M4 pad on every row, so that every 4.32 um the whole strip height lost about
+three M4 tracks. Every east-west wire crosses those columns, and nearly all of
+the overflow left at a 60.75 strip lay in them. The straps are therefore on
+M3, tied to the M1 rails by V1 and V2 only, and the M3 to M6 stacks put their
+M4 pads only where an M3 strap crosses an M6 strap, every 8.64 in y. On one
+placed database this grid left 201 tracks of overflow where the slice's
+pattern left 1,270 (run record top route 3). The M3 straps stand on M3
+tracks, where the rail stacks of the slice's pattern already put an M3 pad
+on every row. By a hand estimate at 4 uW per um\ :sup:`2`, the rails, M3 and
+M6 add about 1 mV (0.15%) to the drop of the slice's pattern. The top's drop
+of 0.97% and 1.30% below was analysed with the slice's pattern and has not
+been analysed on this grid.
 
 The top's M8 and M9 straps were first drawn as one 1.6 um pair under each bump
 row and column. With the bumps as the only feed points that mesh dropped 4.9%

@@ -165,7 +165,7 @@ Bumps and power
 
 Power enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, in an array centred on the die. The array follows the outline:
-the die of 470.016 x 179.28 um holds 9 columns and 3 rows, 14 VDD and 13 VSS
+the die of 482.112 x 192.78 um holds 9 columns and 3 rows, 14 VDD and 13 VSS
 bumps. M8 and M9 carry only power and are filled with pairs of 2 um straps
 every 6.25 um, an eighth of the bump pitch, so that one pair lies under every
 bump row (M8) and column (M9), the VSS strap of each pair to the west or south.
@@ -179,16 +179,16 @@ the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
    :stub-columns: 1
 
    * - y
-     - 35.008
-     - 85.008
-     - 135.008
-     - 185.008
-     - 235.008
-     - 285.008
-     - 335.008
-     - 385.008
-     - 435.008
-   * - 139.64
+     - 41.056
+     - 91.056
+     - 141.056
+     - 191.056
+     - 241.056
+     - 291.056
+     - 341.056
+     - 391.056
+     - 441.056
+   * - 146.39
      - VDD
      - VSS
      - VDD
@@ -198,7 +198,7 @@ the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
      - VDD
      - VSS
      - VDD
-   * - 89.64
+   * - 96.39
      - VSS
      - VDD
      - VSS
@@ -208,7 +208,7 @@ the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
      - VSS
      - VDD
      - VSS
-   * - 39.64
+   * - 46.39
      - VDD
      - VSS
      - VDD

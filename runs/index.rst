@@ -169,6 +169,56 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 1,759.3 (cells)
+   * - top-route-1
+     - fee692e, 40.5 um strip
+     - lff_top
+     - global route of the placed top
+     - +35.1
+     - 0
+     - +10.2 (before tree)
+     - 146,958 (global route)
+     - n/a
+     - 8,905 (strip cells)
+   * - top-route-2
+     - fee692e in copies, strip 54.0 to 64.8 um
+     - lff_top
+     - global route of the placed top
+     - +55.5 to +84.2
+     - 0
+     - n/a
+     - 725 to 15,055 (global route)
+     - n/a
+     - see record
+   * - top-route-3
+     - one placed top, seven grids
+     - lff_top
+     - global route of the placed top
+     - n/a
+     - n/a
+     - n/a
+     - 181 to 1,270 (global route)
+     - n/a
+     - n/a
+   * - top-route-4
+     - fee692e in copies, aspect 2.50, 8.64 um channels
+     - lff_top
+     - global route of the placed top
+     - +36.8 to +81.4
+     - 0
+     - n/a
+     - 153 to 30,580 (global route)
+     - n/a
+     - see record
+   * - top-route-5
+     - b3334bc with the changes of top routes 3 to 5
+     - lff_top
+     - global route of the placed top
+     - +54.0
+     - 0
+     - -0.6 (before tree)
+     - 0 (global route)
+     - n/a
+     - 9,035 (strip cells)
 
 Records
 -------
@@ -183,3 +233,8 @@ Records
 * ``top-placement-6.rst``: column registers over their slices, the flow in use
 * ``slice-route-1.rst``: the slice's clock tree, routing and first whole sign-off
 * ``top-grid-1.rst``: the top's M8 and M9 mesh against the bumps
+* ``top-route-1.rst``: the top's global route at 40.5 um and why the strip overflows
+* ``top-route-2.rst``: a taller strip alone, and the aspect bound
+* ``top-route-3.rst``: the top grid moved off the strip's east-west layers
+* ``top-route-4.rst``: the outline at the aspect bound, the result pins and the placement density
+* ``top-route-5.rst``: the channel mouths, the adjustments by layer and the run with no overflow

@@ -87,212 +87,212 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # bumps on a 50 um pitch, each a 16 um pad fed on every M9 strap of its net under it (python3 scripts/bumps.py --toml)
 sources.VDD = [
-  ["M9", 29.258, 34.307],
-  ["M9", 29.258, 39.640],
-  ["M9", 29.258, 44.973],
-  ["M9", 35.508, 34.307],
-  ["M9", 35.508, 39.640],
-  ["M9", 35.508, 44.973],
-  ["M9", 41.758, 34.307],
-  ["M9", 41.758, 39.640],
-  ["M9", 41.758, 44.973],
-  ["M9", 129.258, 34.307],
-  ["M9", 129.258, 39.640],
-  ["M9", 129.258, 44.973],
-  ["M9", 135.508, 34.307],
-  ["M9", 135.508, 39.640],
-  ["M9", 135.508, 44.973],
-  ["M9", 141.758, 34.307],
-  ["M9", 141.758, 39.640],
-  ["M9", 141.758, 44.973],
-  ["M9", 229.258, 34.307],
-  ["M9", 229.258, 39.640],
-  ["M9", 229.258, 44.973],
-  ["M9", 235.508, 34.307],
-  ["M9", 235.508, 39.640],
-  ["M9", 235.508, 44.973],
-  ["M9", 241.758, 34.307],
-  ["M9", 241.758, 39.640],
-  ["M9", 241.758, 44.973],
-  ["M9", 329.258, 34.307],
-  ["M9", 329.258, 39.640],
-  ["M9", 329.258, 44.973],
-  ["M9", 335.508, 34.307],
-  ["M9", 335.508, 39.640],
-  ["M9", 335.508, 44.973],
-  ["M9", 341.758, 34.307],
-  ["M9", 341.758, 39.640],
-  ["M9", 341.758, 44.973],
-  ["M9", 429.258, 34.307],
-  ["M9", 429.258, 39.640],
-  ["M9", 429.258, 44.973],
-  ["M9", 435.508, 34.307],
-  ["M9", 435.508, 39.640],
-  ["M9", 435.508, 44.973],
-  ["M9", 441.758, 34.307],
-  ["M9", 441.758, 39.640],
-  ["M9", 441.758, 44.973],
-  ["M9", 79.258, 84.307],
-  ["M9", 79.258, 89.640],
-  ["M9", 79.258, 94.973],
-  ["M9", 85.508, 84.307],
-  ["M9", 85.508, 89.640],
-  ["M9", 85.508, 94.973],
-  ["M9", 91.758, 84.307],
-  ["M9", 91.758, 89.640],
-  ["M9", 91.758, 94.973],
-  ["M9", 179.258, 84.307],
-  ["M9", 179.258, 89.640],
-  ["M9", 179.258, 94.973],
-  ["M9", 185.508, 84.307],
-  ["M9", 185.508, 89.640],
-  ["M9", 185.508, 94.973],
-  ["M9", 191.758, 84.307],
-  ["M9", 191.758, 89.640],
-  ["M9", 191.758, 94.973],
-  ["M9", 279.258, 84.307],
-  ["M9", 279.258, 89.640],
-  ["M9", 279.258, 94.973],
-  ["M9", 285.508, 84.307],
-  ["M9", 285.508, 89.640],
-  ["M9", 285.508, 94.973],
-  ["M9", 291.758, 84.307],
-  ["M9", 291.758, 89.640],
-  ["M9", 291.758, 94.973],
-  ["M9", 379.258, 84.307],
-  ["M9", 379.258, 89.640],
-  ["M9", 379.258, 94.973],
-  ["M9", 385.508, 84.307],
-  ["M9", 385.508, 89.640],
-  ["M9", 385.508, 94.973],
-  ["M9", 391.758, 84.307],
-  ["M9", 391.758, 89.640],
-  ["M9", 391.758, 94.973],
-  ["M9", 29.258, 134.307],
-  ["M9", 29.258, 139.640],
-  ["M9", 29.258, 144.973],
-  ["M9", 35.508, 134.307],
-  ["M9", 35.508, 139.640],
-  ["M9", 35.508, 144.973],
-  ["M9", 41.758, 134.307],
-  ["M9", 41.758, 139.640],
-  ["M9", 41.758, 144.973],
-  ["M9", 129.258, 134.307],
-  ["M9", 129.258, 139.640],
-  ["M9", 129.258, 144.973],
-  ["M9", 135.508, 134.307],
-  ["M9", 135.508, 139.640],
-  ["M9", 135.508, 144.973],
-  ["M9", 141.758, 134.307],
-  ["M9", 141.758, 139.640],
-  ["M9", 141.758, 144.973],
-  ["M9", 229.258, 134.307],
-  ["M9", 229.258, 139.640],
-  ["M9", 229.258, 144.973],
-  ["M9", 235.508, 134.307],
-  ["M9", 235.508, 139.640],
-  ["M9", 235.508, 144.973],
-  ["M9", 241.758, 134.307],
-  ["M9", 241.758, 139.640],
-  ["M9", 241.758, 144.973],
-  ["M9", 329.258, 134.307],
-  ["M9", 329.258, 139.640],
-  ["M9", 329.258, 144.973],
-  ["M9", 335.508, 134.307],
-  ["M9", 335.508, 139.640],
-  ["M9", 335.508, 144.973],
-  ["M9", 341.758, 134.307],
-  ["M9", 341.758, 139.640],
-  ["M9", 341.758, 144.973],
-  ["M9", 429.258, 134.307],
-  ["M9", 429.258, 139.640],
-  ["M9", 429.258, 144.973],
-  ["M9", 435.508, 134.307],
-  ["M9", 435.508, 139.640],
-  ["M9", 435.508, 144.973],
-  ["M9", 441.758, 134.307],
-  ["M9", 441.758, 139.640],
-  ["M9", 441.758, 144.973],
+  ["M9", 35.306, 41.057],
+  ["M9", 35.306, 46.390],
+  ["M9", 35.306, 51.723],
+  ["M9", 41.556, 41.057],
+  ["M9", 41.556, 46.390],
+  ["M9", 41.556, 51.723],
+  ["M9", 47.806, 41.057],
+  ["M9", 47.806, 46.390],
+  ["M9", 47.806, 51.723],
+  ["M9", 135.306, 41.057],
+  ["M9", 135.306, 46.390],
+  ["M9", 135.306, 51.723],
+  ["M9", 141.556, 41.057],
+  ["M9", 141.556, 46.390],
+  ["M9", 141.556, 51.723],
+  ["M9", 147.806, 41.057],
+  ["M9", 147.806, 46.390],
+  ["M9", 147.806, 51.723],
+  ["M9", 235.306, 41.057],
+  ["M9", 235.306, 46.390],
+  ["M9", 235.306, 51.723],
+  ["M9", 241.556, 41.057],
+  ["M9", 241.556, 46.390],
+  ["M9", 241.556, 51.723],
+  ["M9", 247.806, 41.057],
+  ["M9", 247.806, 46.390],
+  ["M9", 247.806, 51.723],
+  ["M9", 335.306, 41.057],
+  ["M9", 335.306, 46.390],
+  ["M9", 335.306, 51.723],
+  ["M9", 341.556, 41.057],
+  ["M9", 341.556, 46.390],
+  ["M9", 341.556, 51.723],
+  ["M9", 347.806, 41.057],
+  ["M9", 347.806, 46.390],
+  ["M9", 347.806, 51.723],
+  ["M9", 435.306, 41.057],
+  ["M9", 435.306, 46.390],
+  ["M9", 435.306, 51.723],
+  ["M9", 441.556, 41.057],
+  ["M9", 441.556, 46.390],
+  ["M9", 441.556, 51.723],
+  ["M9", 447.806, 41.057],
+  ["M9", 447.806, 46.390],
+  ["M9", 447.806, 51.723],
+  ["M9", 85.306, 91.057],
+  ["M9", 85.306, 96.390],
+  ["M9", 85.306, 101.723],
+  ["M9", 91.556, 91.057],
+  ["M9", 91.556, 96.390],
+  ["M9", 91.556, 101.723],
+  ["M9", 97.806, 91.057],
+  ["M9", 97.806, 96.390],
+  ["M9", 97.806, 101.723],
+  ["M9", 185.306, 91.057],
+  ["M9", 185.306, 96.390],
+  ["M9", 185.306, 101.723],
+  ["M9", 191.556, 91.057],
+  ["M9", 191.556, 96.390],
+  ["M9", 191.556, 101.723],
+  ["M9", 197.806, 91.057],
+  ["M9", 197.806, 96.390],
+  ["M9", 197.806, 101.723],
+  ["M9", 285.306, 91.057],
+  ["M9", 285.306, 96.390],
+  ["M9", 285.306, 101.723],
+  ["M9", 291.556, 91.057],
+  ["M9", 291.556, 96.390],
+  ["M9", 291.556, 101.723],
+  ["M9", 297.806, 91.057],
+  ["M9", 297.806, 96.390],
+  ["M9", 297.806, 101.723],
+  ["M9", 385.306, 91.057],
+  ["M9", 385.306, 96.390],
+  ["M9", 385.306, 101.723],
+  ["M9", 391.556, 91.057],
+  ["M9", 391.556, 96.390],
+  ["M9", 391.556, 101.723],
+  ["M9", 397.806, 91.057],
+  ["M9", 397.806, 96.390],
+  ["M9", 397.806, 101.723],
+  ["M9", 35.306, 141.057],
+  ["M9", 35.306, 146.390],
+  ["M9", 35.306, 151.723],
+  ["M9", 41.556, 141.057],
+  ["M9", 41.556, 146.390],
+  ["M9", 41.556, 151.723],
+  ["M9", 47.806, 141.057],
+  ["M9", 47.806, 146.390],
+  ["M9", 47.806, 151.723],
+  ["M9", 135.306, 141.057],
+  ["M9", 135.306, 146.390],
+  ["M9", 135.306, 151.723],
+  ["M9", 141.556, 141.057],
+  ["M9", 141.556, 146.390],
+  ["M9", 141.556, 151.723],
+  ["M9", 147.806, 141.057],
+  ["M9", 147.806, 146.390],
+  ["M9", 147.806, 151.723],
+  ["M9", 235.306, 141.057],
+  ["M9", 235.306, 146.390],
+  ["M9", 235.306, 151.723],
+  ["M9", 241.556, 141.057],
+  ["M9", 241.556, 146.390],
+  ["M9", 241.556, 151.723],
+  ["M9", 247.806, 141.057],
+  ["M9", 247.806, 146.390],
+  ["M9", 247.806, 151.723],
+  ["M9", 335.306, 141.057],
+  ["M9", 335.306, 146.390],
+  ["M9", 335.306, 151.723],
+  ["M9", 341.556, 141.057],
+  ["M9", 341.556, 146.390],
+  ["M9", 341.556, 151.723],
+  ["M9", 347.806, 141.057],
+  ["M9", 347.806, 146.390],
+  ["M9", 347.806, 151.723],
+  ["M9", 435.306, 141.057],
+  ["M9", 435.306, 146.390],
+  ["M9", 435.306, 151.723],
+  ["M9", 441.556, 141.057],
+  ["M9", 441.556, 146.390],
+  ["M9", 441.556, 151.723],
+  ["M9", 447.806, 141.057],
+  ["M9", 447.806, 146.390],
+  ["M9", 447.806, 151.723],
 ]
 sources.VSS = [
-  ["M9", 82.508, 34.307],
-  ["M9", 82.508, 39.640],
-  ["M9", 82.508, 44.973],
-  ["M9", 88.758, 34.307],
-  ["M9", 88.758, 39.640],
-  ["M9", 88.758, 44.973],
-  ["M9", 182.508, 34.307],
-  ["M9", 182.508, 39.640],
-  ["M9", 182.508, 44.973],
-  ["M9", 188.758, 34.307],
-  ["M9", 188.758, 39.640],
-  ["M9", 188.758, 44.973],
-  ["M9", 282.508, 34.307],
-  ["M9", 282.508, 39.640],
-  ["M9", 282.508, 44.973],
-  ["M9", 288.758, 34.307],
-  ["M9", 288.758, 39.640],
-  ["M9", 288.758, 44.973],
-  ["M9", 382.508, 34.307],
-  ["M9", 382.508, 39.640],
-  ["M9", 382.508, 44.973],
-  ["M9", 388.758, 34.307],
-  ["M9", 388.758, 39.640],
-  ["M9", 388.758, 44.973],
-  ["M9", 32.508, 84.307],
-  ["M9", 32.508, 89.640],
-  ["M9", 32.508, 94.973],
-  ["M9", 38.758, 84.307],
-  ["M9", 38.758, 89.640],
-  ["M9", 38.758, 94.973],
-  ["M9", 132.508, 84.307],
-  ["M9", 132.508, 89.640],
-  ["M9", 132.508, 94.973],
-  ["M9", 138.758, 84.307],
-  ["M9", 138.758, 89.640],
-  ["M9", 138.758, 94.973],
-  ["M9", 232.508, 84.307],
-  ["M9", 232.508, 89.640],
-  ["M9", 232.508, 94.973],
-  ["M9", 238.758, 84.307],
-  ["M9", 238.758, 89.640],
-  ["M9", 238.758, 94.973],
-  ["M9", 332.508, 84.307],
-  ["M9", 332.508, 89.640],
-  ["M9", 332.508, 94.973],
-  ["M9", 338.758, 84.307],
-  ["M9", 338.758, 89.640],
-  ["M9", 338.758, 94.973],
-  ["M9", 432.508, 84.307],
-  ["M9", 432.508, 89.640],
-  ["M9", 432.508, 94.973],
-  ["M9", 438.758, 84.307],
-  ["M9", 438.758, 89.640],
-  ["M9", 438.758, 94.973],
-  ["M9", 82.508, 134.307],
-  ["M9", 82.508, 139.640],
-  ["M9", 82.508, 144.973],
-  ["M9", 88.758, 134.307],
-  ["M9", 88.758, 139.640],
-  ["M9", 88.758, 144.973],
-  ["M9", 182.508, 134.307],
-  ["M9", 182.508, 139.640],
-  ["M9", 182.508, 144.973],
-  ["M9", 188.758, 134.307],
-  ["M9", 188.758, 139.640],
-  ["M9", 188.758, 144.973],
-  ["M9", 282.508, 134.307],
-  ["M9", 282.508, 139.640],
-  ["M9", 282.508, 144.973],
-  ["M9", 288.758, 134.307],
-  ["M9", 288.758, 139.640],
-  ["M9", 288.758, 144.973],
-  ["M9", 382.508, 134.307],
-  ["M9", 382.508, 139.640],
-  ["M9", 382.508, 144.973],
-  ["M9", 388.758, 134.307],
-  ["M9", 388.758, 139.640],
-  ["M9", 388.758, 144.973],
+  ["M9", 88.556, 41.057],
+  ["M9", 88.556, 46.390],
+  ["M9", 88.556, 51.723],
+  ["M9", 94.806, 41.057],
+  ["M9", 94.806, 46.390],
+  ["M9", 94.806, 51.723],
+  ["M9", 188.556, 41.057],
+  ["M9", 188.556, 46.390],
+  ["M9", 188.556, 51.723],
+  ["M9", 194.806, 41.057],
+  ["M9", 194.806, 46.390],
+  ["M9", 194.806, 51.723],
+  ["M9", 288.556, 41.057],
+  ["M9", 288.556, 46.390],
+  ["M9", 288.556, 51.723],
+  ["M9", 294.806, 41.057],
+  ["M9", 294.806, 46.390],
+  ["M9", 294.806, 51.723],
+  ["M9", 388.556, 41.057],
+  ["M9", 388.556, 46.390],
+  ["M9", 388.556, 51.723],
+  ["M9", 394.806, 41.057],
+  ["M9", 394.806, 46.390],
+  ["M9", 394.806, 51.723],
+  ["M9", 38.556, 91.057],
+  ["M9", 38.556, 96.390],
+  ["M9", 38.556, 101.723],
+  ["M9", 44.806, 91.057],
+  ["M9", 44.806, 96.390],
+  ["M9", 44.806, 101.723],
+  ["M9", 138.556, 91.057],
+  ["M9", 138.556, 96.390],
+  ["M9", 138.556, 101.723],
+  ["M9", 144.806, 91.057],
+  ["M9", 144.806, 96.390],
+  ["M9", 144.806, 101.723],
+  ["M9", 238.556, 91.057],
+  ["M9", 238.556, 96.390],
+  ["M9", 238.556, 101.723],
+  ["M9", 244.806, 91.057],
+  ["M9", 244.806, 96.390],
+  ["M9", 244.806, 101.723],
+  ["M9", 338.556, 91.057],
+  ["M9", 338.556, 96.390],
+  ["M9", 338.556, 101.723],
+  ["M9", 344.806, 91.057],
+  ["M9", 344.806, 96.390],
+  ["M9", 344.806, 101.723],
+  ["M9", 438.556, 91.057],
+  ["M9", 438.556, 96.390],
+  ["M9", 438.556, 101.723],
+  ["M9", 444.806, 91.057],
+  ["M9", 444.806, 96.390],
+  ["M9", 444.806, 101.723],
+  ["M9", 88.556, 141.057],
+  ["M9", 88.556, 146.390],
+  ["M9", 88.556, 151.723],
+  ["M9", 94.806, 141.057],
+  ["M9", 94.806, 146.390],
+  ["M9", 94.806, 151.723],
+  ["M9", 188.556, 141.057],
+  ["M9", 188.556, 146.390],
+  ["M9", 188.556, 151.723],
+  ["M9", 194.806, 141.057],
+  ["M9", 194.806, 146.390],
+  ["M9", 194.806, 151.723],
+  ["M9", 288.556, 141.057],
+  ["M9", 288.556, 146.390],
+  ["M9", 288.556, 151.723],
+  ["M9", 294.806, 141.057],
+  ["M9", 294.806, 146.390],
+  ["M9", 294.806, 151.723],
+  ["M9", 388.556, 141.057],
+  ["M9", 388.556, 146.390],
+  ["M9", 388.556, 151.723],
+  ["M9", 394.806, 141.057],
+  ["M9", 394.806, 146.390],
+  ["M9", 394.806, 151.723],
 ]
 
 [[inserted]]

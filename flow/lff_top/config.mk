@@ -16,8 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.fa
 export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # floorplan
-export DIE_AREA = 0 0 470.016 179.28
-export CORE_AREA = 3.456 2.16 466.56 177.12
+export DIE_AREA = 0 0 482.112 192.78
+export CORE_AREA = 3.456 2.16 478.656 190.62
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_top/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
@@ -33,7 +33,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lff_top/columns.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
@@ -47,6 +47,10 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/lff_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_top.sdc
 export HOLD_SLACK_MARGIN = 15
+
+# global route, with the capacity kept back on each layer set by layer; placement still estimates its
+# routes with the platform's even quarter
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/route_layers.tcl
 
 # finishing, with the routed slice's layout merged into the GDS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lff_top/final_report_pre.tcl

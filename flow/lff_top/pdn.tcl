@@ -14,9 +14,12 @@ set first_row [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+
+# the strip's east-west wires have only M2, M4 and M6, so the rails get no M2 followpins and the
+# vertical straps stand on M3 tracks rather than on M5, whose via stacks would put an M4 pad on
+# every row under each strap and cut M4 across the whole strip
+add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.054 -pitch 4.32 -offset 1.089
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.0
 # M8 and M9 carry only power, so they are filled with pairs at an eighth of the bump pitch, one pair under each
 # bump row and column; 2 um is the widest strap that the layers allow
@@ -24,9 +27,8 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_p
     -offset [expr {fmod($first_row - 2.5 - [$core yMin] / 1000.0, $bump_pitch / 8)}]
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
     -offset [expr {fmod($first_column - 2.5 - [$core xMin] / 1000.0, $bump_pitch / 8)}]
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M1 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 # default via arrays between M6 and M7 break the V6 spacing rule
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}

@@ -21,32 +21,39 @@ foreach inst [$block getInsts] {
     }
 }
 
-# south control fields in the channels, in lane and bus order from west to east; res_valid, which
-# enables result stage 0 of all eight slices, in the middle channel
+# south control fields in the channels, operand lanes in lane order from west to east, and the result
+# control between lanes 7 and 8, so that it enters near the middle of the strip, from where its stages
+# reach the tag checks of every lane; res_valid, which enables result stage 0 of all eight slices,
+# joins the middle channel
 set lanes [llength [get_ports opnd_valid*]]
 set buses [llength [get_ports res_valid*]]
-set control {}
+set operands {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    lappend control "opnd_valid\[$lane\]" "opnd_ready\[$lane\]"
+    set pins [list "opnd_valid\[$lane\]" "opnd_ready\[$lane\]"]
     for {set field 0} {$field < 3} {incr field} {
-        lappend control "opnd_owed\[[expr {3 * $lane + $field}]\]"
+        lappend pins "opnd_owed\[[expr {3 * $lane + $field}]\]"
     }
     for {set bit 0} {$bit < 27} {incr bit} {
-        lappend control "opnd_tag\[[expr {27 * $lane + $bit}]\]"
+        lappend pins "opnd_tag\[[expr {27 * $lane + $bit}]\]"
     }
+    lappend operands $pins
 }
+set results {}
 for {set bus 0} {$bus < $buses} {incr bus} {
-    lappend control "res_thread\[$bus\]" "res_dst_valid\[$bus\]"
+    lappend results "res_thread\[$bus\]" "res_dst_valid\[$bus\]"
     for {set bit 0} {$bit < 4} {incr bit} {
-        lappend control "res_dst_reg\[[expr {4 * $bus + $bit}]\]"
+        lappend results "res_dst_reg\[[expr {4 * $bus + $bit}]\]"
     }
     for {set bit 0} {$bit < 3} {incr bit} {
-        lappend control "res_dst_fields\[[expr {3 * $bus + $bit}]\]"
+        lappend results "res_dst_fields\[[expr {3 * $bus + $bit}]\]"
     }
     for {set bit 0} {$bit < 9} {incr bit} {
-        lappend control "res_tag\[[expr {9 * $bus + $bit}]\]"
+        lappend results "res_tag\[[expr {9 * $bus + $bit}]\]"
     }
 }
+set half [expr {$lanes / 2}]
+set control [concat {*}[lrange $operands 0 [expr {$half - 1}]] $results {*}[lrange $operands $half end]]
+
 set slices {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "lff_slice"} {
