@@ -22,6 +22,10 @@ if {[info exists scan_state]} {
     set_case_analysis $scan_state [get_ports scan_en]
     # test mode bypasses the reset synchronizers and holds trst_n inactive, so its value decides the reset paths
     set_case_analysis $scan_state [get_ports test_mode]
+} else {
+    # in the flow alone: both are constant in every sign-off mode, so their setup paths, which reach every scan
+    # flip-flop and clock gate through a tree across the die, are never timed there and need no repair
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # drivers and loads
