@@ -238,3 +238,4 @@ Records
 * ``top-route-3.rst``: the top grid moved off the strip's east-west layers
 * ``top-route-4.rst``: the outline at the aspect bound, the result pins and the placement density
 * ``top-route-5.rst``: the channel mouths, the adjustments by layer and the run with no overflow
+* ``rtl-freeze.rst``: the frozen RTL's commit and outline

@@ -300,3 +300,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement; the RTL ties scan_out low, and the asynchronously cleared TAP flip-flops get a scan multiplexer on scan_en"
+
+# the outline frozen with the RTL (runs/rtl-freeze)
+[[goal]]
+figure = "die_area_um2"
+min = 92941.5
+max = 92941.6
