@@ -1,12 +1,12 @@
 name,figure,value
 lff_slice,bench_cycles,1200
-lff_slice,bench_idle_end_ns,1265
-lff_slice,bench_idle_start_ns,154
+lff_slice,bench_idle_end_ns,1272
+lff_slice,bench_idle_start_ns,161
 lff_slice,bench_operand_reads_per_cycle,16
 lff_slice,bench_result_writes_per_cycle,6
 lff_slice,bench_retires_per_cycle,8
-lff_slice,bench_workload_end_ns,1417
-lff_slice,bench_workload_start_ns,83
+lff_slice,bench_workload_end_ns,1422
+lff_slice,bench_workload_start_ns,89
 lff_slice,cell_area_um2,1759.25
 lff_slice,core_area_um2,6438.53
 lff_slice,die_area_um2,6830.44
@@ -14,7 +14,7 @@ lff_slice,excepted_endpoints,0
 lff_slice,exceptions,3
 lff_slice,hold_slack_ns,0.013944
 lff_slice,period_ns,1.111
-lff_slice,power_mw,13.8065
+lff_slice,power_mw,13.8029
 lff_slice,setup_slack_ns,0.074941
 lff_slice,synth_cells,10237
 lff_slice,timed_endpoints,10308

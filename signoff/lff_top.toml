@@ -1,5 +1,7 @@
 include = "signoff/lff_top.limits.toml"
 design = "design.json"
+# the flat top with eight slices and a 195 MB SPEF takes several times a block's time in each tool
+patience = 4
 
 [files]
 synth = "build/lff_top/synth.v"
