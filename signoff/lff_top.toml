@@ -297,6 +297,35 @@ sources.VSS = [
   ["M9", 394.806, 151.723],
 ]
 
+# clock-domain crossings of the top
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done_q", "u_reg_port.done_q", "u_reg_port.rp_req_q", "u_tap.u_start.u_flop"]
+reason = "two-flop synchronizers: BIST done into tck, the register port's done into rp_clk, its request into clk, and the BIST start bit into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice*.bist_fail"]
+to = ["u_tap.dr_q"]
+reason = "the slices' fail flags hold once BIST is done, and the TAP's data register takes them only after done has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata_q"]
+to = ["u_reg_port.rp_rdata"]
+reason = "the read data are held from the access until the next request, and rp_clk takes them only after done has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_wdata", "u_reg_port.held_thread", "u_reg_port.held_reg", "u_reg_port.held_write"]
+reason = "the request's fields are held while rp_req is high, and clk uses them only after the request has crossed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.ir_bit[*].u_flop.u_flop", "u_tap.state_bit[*].u_flop.u_flop", "u_tap.u_start.u_flop", "u_tap.u_tdo.u_flop"]
+reason = "trst_n clears the TAP state, instruction, start and tdo flip-flops asynchronously, as IEEE 1149.1 requires with tck stopped; the bench releases it with tck stopped and reads IDCODE from the first tck edge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
