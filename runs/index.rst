@@ -219,6 +219,26 @@ the table give the cause and the fix.
      - 0 (global route)
      - n/a
      - 9,035 (strip cells)
+   * - top-route-6
+     - 868b121, routed top, first whole sign-off
+     - lff_top
+     - whole sign-off
+     - -66.2
+     - -411.6
+     - +12.1
+     - 0 (global route)
+     - 30 (V1.S.3)
+     - 10,980 (cells)
+   * - slice-route-1
+     - da2b736, frozen RTL, new testbench
+     - lff_slice
+     - whole sign-off (SIGNOFF PASS)
+     - +74.9
+     - 0
+     - +13.9
+     - 0 (global route)
+     - 0
+     - 1,759.3 (cells)
 
 Records
 -------
@@ -239,3 +259,4 @@ Records
 * ``top-route-4.rst``: the outline at the aspect bound, the result pins and the placement density
 * ``top-route-5.rst``: the channel mouths, the adjustments by layer and the run with no overflow
 * ``rtl-freeze.rst``: the frozen RTL's commit and outline
+* ``top-route-6.rst``: the routed top, its GDS and first whole sign-off

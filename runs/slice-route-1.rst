@@ -103,8 +103,14 @@ The slice's LEF and Liberty at SS, TT and FF are written from this routed
 database and its SPEF, each corner in a session of its own, from an SDC
 without the driving cell.
 
-Not run here: the flat timing of both levels (no routed top yet), the own
-scan-shift simulation and four-state reset simulation on this netlist.
-Mutants: two survivors were reported (a stuck ``!test_mode`` in the SRAM read
-enable, and a stuck thread select of one architectural register's
-register-port hit); they need better tests.
+Not run in these two runs: the flat timing of both levels (no routed top
+yet), the own scan-shift simulation and four-state reset simulation on this
+netlist (all later run in top route 6). Mutants: two survivors were reported
+(a stuck ``!test_mode`` in the SRAM read enable, and a stuck thread select of
+one architectural register's register-port hit), and got better tests.
+
+A third whole run, on a clean checkout of da2b736 (the frozen RTL with the
+testbench cases for both survivors), passed every check with the same layout
+figures: ``SIGNOFF PASS lff_slice: 27 passed``. Its figures replaced the
+slice's row in ``runs/signoff.csv``, because the testbench change moved the
+workload window to 89 to 1422 ns. No mutant survived.
