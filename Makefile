@@ -145,7 +145,7 @@ TOP = $(BUILD)/lff_top
 TOP_CONFIG = $(abspath flow/lff_top/config.mk)
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/lff_top/base
 TOP_FLOW_FILES = flow/lff_top/config.mk flow/lff_top/macros.tcl flow/lff_top/pins.tcl flow/lff_top/pdn.tcl \
-	flow/lff_top/columns.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repair_placed.tcl
+	flow/lff_top/columns.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repair_placed.tcl tools/lff_top_floorplan.tcl
 TOP_SLOW_LIBERTY = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
 
 synth-top: $(TOP)/synth.v
