@@ -19,7 +19,8 @@ set count 0
 foreach pin $slice_pins {
     set name [get_full_name $pin]
     set base [string map {/ _} $name]
-    for {set step 0} {$step < 12 && [slice_arrival $pin] < $target - 8.0} {incr step} {
+    # a buffer adds about 38 ps at the slow corner, so a pin closer than half that to the target gets none
+    for {set step 0} {$step < 12 && [slice_arrival $pin] < $target - 20.0} {incr step} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
             -buffer_name ${base}_delay -net_name ${base}_delay
         incr count
