@@ -203,7 +203,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lff_top/route_layers.tcl
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lff_top/via_keepout.tcl
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb flow/lff_top/final_report_pre.tcl

@@ -52,6 +52,9 @@ export HOLD_SLACK_MARGIN = 15
 # routes with the platform's even quarter
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/route_layers.tcl
 
+# detailed route, with signal V1 cuts kept off the corners of the grid's V1 cuts
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/via_keepout.tcl
+
 # finishing, with the routed slice's layout merged into the GDS
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/lff_top/final_report_pre.tcl
 export ADDITIONAL_GDS = $(BUILD_DIR)/lff_slice/final.gds
