@@ -39,6 +39,19 @@ set_timing_derate -cell_delay -net_delay -late 1.05
 set core [at_mean_arrival clk]
 set port [at_mean_arrival rp_clk]
 set test [at_mean_arrival tck]
+# flat timing, with the slices' netlists in place of their views, names in port_reference the registers that
+# the top alone takes, so that the slices' registers do not move the port budgets
+if {[info exists port_reference]} {
+    if {[dict exists $port_reference clk]} {
+        set core [list -clock clk -reference_pin [get_pins [dict get $port_reference clk]]]
+    }
+    if {[dict exists $port_reference rp_clk]} {
+        set port [list -clock rp_clk -reference_pin [get_pins [dict get $port_reference rp_clk]]]
+    }
+    if {[dict exists $port_reference tck]} {
+        set test [list -clock tck -reference_pin [get_pins [dict get $port_reference tck]]]
+    }
+}
 
 # dispatch, north
 set_input_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports disp_*]

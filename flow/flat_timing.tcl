@@ -43,6 +43,21 @@ foreach slice $slices {
     read_spef -path $slice $::env(SLICE_SPEF)
 }
 
+# the port budgets count from the registers that the top alone takes (its own sign-off's), given as CLOCK PIN pairs;
+# the slices' registers and SRAMs, clocked through the slices' own trees, would else move them
+set ::port_reference {}
+if {[llength $::env(PORT_REFERENCE)] != 6} {
+    error "PORT_REFERENCE is not three CLOCK PIN pairs: $::env(PORT_REFERENCE)"
+}
+foreach {clock pin} $::env(PORT_REFERENCE) {
+    puts "reference: $clock $pin"
+    if {$pin eq "none"} continue
+    if {![llength [get_pins -quiet $pin]]} {
+        error "reference register pin $pin of $clock is not in the flat design"
+    }
+    dict set ::port_reference $clock $pin
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

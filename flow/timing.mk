@@ -56,11 +56,28 @@ flat_corner = $(lastword $(subst ., ,$*))
 flat-timing: $(FLAT_REPORTS) scripts/flat_timing.py
 	$(PYTHON) scripts/flat_timing.py $(FLAT_REPORTS)
 
+# the port budgets count from the registers that the routed top alone takes at the same mode and corner
+.PRECIOUS: $(FLAT)/%.reference
+FLAT_REFERENCE_DB ?= $(TOP_RESULTS)/6_final.odb
+FLAT_REFERENCE_LIBERTY_slow = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
+FLAT_REFERENCE_LIBERTY_fast = $(FAST_CELLS) $(SLICE)/lff_slice.fast.lib
+
+$(FLAT)/%.reference: $(FLAT_REFERENCE_DB) $(FLAT_TOP_SPEF) $(SLICE)/lff_slice.slow.lib $(SLICE)/lff_slice.fast.lib \
+		flow/port_reference.tcl $(wildcard constraints/lff_top*.sdc)
+	@mkdir -p $(FLAT)
+	@DESIGN_DB=$(FLAT_REFERENCE_DB) SPEF=$(FLAT_TOP_SPEF) SDC=constraints/lff_top.$(flat_mode).sdc \
+		LIBERTY="$(FLAT_REFERENCE_LIBERTY_$(flat_corner))" CLOCKS="clk rp_clk tck" \
+		$(ROUTER_RUN) flow/port_reference.tcl > $@.log 2>&1 \
+		|| { grep "^reference\|^Error\|ERROR" $@.log | tail -20; exit 1; }
+	awk '$$1 == "reference:" { print $$2, $$3 }' $@.log > $@
+	@test $$(wc -l < $@) -eq 3 || { echo "$@: not three clocks"; exit 1; }
+
 $(FLAT)/%.rpt: $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) flow/flat_timing.tcl \
-		$(wildcard constraints/lff_top*.sdc) $(SRAM_SLOW) $(SRAM_FAST)
+		$(FLAT)/%.reference $(wildcard constraints/lff_top*.sdc) $(SRAM_SLOW) $(SRAM_FAST)
 	@mkdir -p $(FLAT)
 	@SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) MAX_UNANNOTATED=$(FLAT_UNANNOTATED) \
+		PORT_REFERENCE="$$(cat $(FLAT)/$*.reference)" \
 		MODE=$(flat_mode) CORNER=$(flat_corner) SDC=constraints/lff_top.$(flat_mode).sdc LIBERTY="$(FLAT_LIBERTY_$(flat_corner))" \
 		$(ROUTER_RUN) flow/flat_timing.tcl > $@.log 2>&1 \
 		|| { grep "^flat\|^Error\|ERROR" $@.log | tail -40; exit 1; }
