@@ -320,11 +320,14 @@ handoff: $(SLICE)/final.gds $(SLICE_ABSTRACT) $(TOP)/final.gds $(TOP)/lff_top.le
 .NOTPARALLEL: signoff
 signoff: signoff-slice signoff-top own-checks
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
+
 signoff-slice: $(SLICE)/final.gds $(SLICE_ABSTRACT)
-	signoff run signoff/lff_slice.toml -j $(THREADS)
+	signoff run signoff/lff_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top: $(TOP)/final.gds signoff-slice
-	signoff run signoff/lff_top.toml -j $(THREADS)
+	signoff run signoff/lff_top.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k scan-sim checks clock-report-slice clock-report-top flat-timing bumps idle-ratio ir-total
