@@ -265,6 +265,16 @@ M6 add about 1 mV (0.15%) to the drop of the slice's pattern. The top's drop
 of 0.97% and 1.30% below was analysed with the slice's pattern and has not
 been analysed on this grid.
 
+Without M2 rails the rails' V1 cuts have no M2 end-cap towards the next
+rows, and the deck asks 30 nm corner to corner between two such cuts
+(V1.S.3), against the 18 nm that the technology LEF gives the router. The
+first routed top broke it 30 times in the windows that the deck drew, where a
+cell pin's cut on the first M2 track beside a rail lay within 13 nm of a
+rail's cut along the rail (run record top route 6). Before detailed routing,
+``flow/lff_top/via_keepout.tcl`` puts a V1 obstruction on each side of each
+rail cut stack, 18 to 30 nm off the cuts and 14 nm beyond them along the
+rail, so that the router reaches those pins elsewhere.
+
 The top's M8 and M9 straps were first drawn as one 1.6 um pair under each bump
 row and column. With the bumps as the only feed points that mesh dropped 4.9%
 on VDD and 6.8% on VSS from the bumps to the top's cells and slice pins,
