@@ -228,12 +228,12 @@ Power grid
    * - top
      - M6
      - 0.288, 0.096 apart
-     - 8.64 (pair)
+     - 8.64 (pair), and one more pair 1.08 inside the core's north edge
      - straps between M3 and M7
    * - top
      - M7
      - 0.544, 0.32 apart
-     - 8.64 (pair)
+     - 4.32 (pair)
      - onto the slices' M6 pins and the strip's grid
    * - top
      - M8, M9
@@ -282,7 +282,14 @@ against the top's share of 1.8%. Filled with 2 um pairs every 6.25 um, out to
 the core's edges, and with each bump's 16 um pad feeding every strap of its
 net under it, the same placed top with the same activity drops 0.97% and
 1.30% (runs/top-grid-1). M7 at twice its strap density took a further 0.1 to
-0.2 points off, which is not worth its vertical tracks over the slices.
+0.2 points off, which was first not taken for its vertical tracks over the
+slices. The routed top of top route 7, with M7 pairs every 8.64 um, then
+dropped 1.805% on VSS in sign-off (limit 1.8%), worst in the north of the
+strip, where the last M6 pair stood 5.3 um below the core's edge. With M7
+pairs every 4.32 um and one more M6 pair 1.08 um inside the north edge the
+same netlist dropped 1.68% on VSS and 1.51% on VDD; M7 carries signal wire
+on about 7% of its tracks' worth at global route, so the straps cost no
+overflow.
 
 The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
 channels between the SRAM columns hold the SRAMs' clock buffers and the hold

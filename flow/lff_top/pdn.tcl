@@ -20,7 +20,13 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 # every row under each strap and cut M4 across the whole strip
 add_pdn_stripe -grid top -layer M3 -width 0.09 -spacing 0.054 -pitch 4.32 -offset 1.089
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.08
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 2.0
+# the pattern's last M6 pair stands 5.3 um below the core's north edge, whose rows then hang on the M3 straps
+# alone; one more pair as far in from that edge as the first is from the south edge
+set m6_north [expr {([$core dy] / 1000.0) - 1.08 - (2 * 0.288 + 0.096)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $m6_north
+# M7 pairs every 4.32 um: the routed top of top route 7 dropped 1.805% on VSS in the strip with them every
+# 8.64 um, over the top's 1.8% share; M7 carries 7% of its tracks' worth of signal wire
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 2.0
 # M8 and M9 carry only power, so they are filled with pairs at an eighth of the bump pitch, one pair under each
 # bump row and column; 2 um is the widest strap that the layers allow
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
