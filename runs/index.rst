@@ -229,6 +229,16 @@ the table give the cause and the fix.
      - 0 (global route)
      - 30 (V1.S.3)
      - 10,980 (cells)
+   * - top-route-7
+     - 1513e93, crosstalk cures off, V1 keep-out, one ``make signoff``
+     - lff_top
+     - whole sign-off (FAIL on ir, VSS 1.805%)
+     - +20.7
+     - 0
+     - +5.1
+     - 0 (global route)
+     - 0
+     - 8,915.1 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -260,3 +270,4 @@ Records
 * ``top-route-5.rst``: the channel mouths, the adjustments by layer and the run with no overflow
 * ``rtl-freeze.rst``: the frozen RTL's commit and outline
 * ``top-route-6.rst``: the routed top, its GDS and first whole sign-off
+* ``top-route-7.rst``: crosstalk cures off, slice clocks balanced, the V1 keep-out, and a whole ``make signoff`` that failed only on the drop
