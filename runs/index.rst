@@ -239,6 +239,16 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,915.1 (cells)
+   * - top-route-8
+     - 7ce8dd6, M7 straps every 4.32 um, one ``make signoff``
+     - lff_top
+     - whole sign-off (SIGNOFF PASS)
+     - +56.2
+     - 0
+     - +5.2
+     - 0 (global route)
+     - 0
+     - 8,675.4 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -271,3 +281,4 @@ Records
 * ``rtl-freeze.rst``: the frozen RTL's commit and outline
 * ``top-route-6.rst``: the routed top, its GDS and first whole sign-off
 * ``top-route-7.rst``: crosstalk cures off, slice clocks balanced, the V1 keep-out, and a whole ``make signoff`` that failed only on the drop
+* ``top-route-8.rst``: the denser M7 grid, and the whole ``make signoff`` on a clean checkout that both levels pass
