@@ -244,7 +244,11 @@ Review of the changes
        column of strip above slice 0 and slice 1.
      - Open until the top is placed. Density and timing above those columns
        are measured in the top's placement records. If either falls short, the
-       field 0 and field 1 compares are spread over several columns.
+       field 0 and field 1 compares are spread over several columns. The
+       routed top with the compares in one column routes without violation
+       and meets setup at SS with +56.2 ps in its whole sign-off (run record
+       top route 8), so they were not spread; the density above those two
+       columns was not measured on its own.
      - placement of the top
    * - T5
      - major
@@ -282,7 +286,11 @@ Review of the changes
      - The slice and top shares of the ``opnd_data`` path leave nothing for
        clock insertion delay or the skew between the two clock trees.
      - Open until the clock trees are built. The shares are then derived
-       again from the latencies of the built trees.
+       again from the latencies of the built trees. With both trees built
+       and routed, flat timing of both levels' netlists with each slice's
+       SPEF meets setup on every path across the slice boundary with
+       +60.7 ps at SS (run record top route 8). The shares were not derived
+       again from the trees' latencies.
      - timing of both levels after clock tree synthesis
    * - T10
      - minor
