@@ -6,7 +6,9 @@ if {![info exists core_period]} {
 if {![info exists port_period]} {
     set port_period 5000
 }
-set test_period 20000
+if {![info exists test_period]} {
+    set test_period 20000
+}
 
 # clocks
 create_clock -name clk -period $core_period [get_ports clk]
