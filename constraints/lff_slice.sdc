@@ -36,27 +36,33 @@ set_timing_derate -cell_delay -cell_check -late 1.10 [get_lib_cells */fakeregfil
 set core [at_mean_arrival clk]
 
 # inputs from top registers in the north strip
+# the shares follow the top's routed paths at SS, with the slices clocked about 45 ps ahead of the top's registers
 set from_strip [get_ports {
-    rst_n ff_we ff_thread ff_reg sram_we sram_waddr sram_wmask sram_re sram_raddr
-    ret_we ret_thread ret_reg ret_bus copy_valid copy_thread
-    rp_we rp_re rp_thread rp_reg rp_wbyte rd_valid rd_thread rd_reg byp_sel
-    bist_active bist_wdata bist_check bist_expect bist_clear
+    rst_n ff_we ff_thread ff_reg sram_we sram_re sram_raddr ret_we ret_thread ret_reg ret_bus
+    rp_we rp_re rp_thread rp_reg rd_thread byp_sel bist_active bist_wdata bist_check bist_clear
 }]
-set_input_delay {*}$core -max [expr {0.25 * $core_period}] $from_strip
+set_input_delay {*}$core -max [expr {0.27 * $core_period}] $from_strip
 set_input_delay {*}$core -min 0 $from_strip
 
+# inputs whose top registers sit farther along the strip
+set from_strip_far [get_ports {
+    sram_waddr sram_wmask copy_valid copy_thread rp_wbyte rd_valid rd_reg bist_expect
+}]
+set_input_delay {*}$core -max [expr {0.33 * $core_period}] $from_strip_far
+set_input_delay {*}$core -min 0 $from_strip_far
+
 # late bypass select, from the top's cycle C compare of the newest result age
-set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports byp_late]
+set_input_delay {*}$core -max [expr {0.56 * $core_period}] [get_ports byp_late]
 set_input_delay {*}$core -min 0 [get_ports byp_late]
 
-# result bus, straight from the top's south ports
-set_input_delay {*}$core -max [expr {0.48 * $core_period}] [get_ports res_data]
+# result bus, from the top's south ports through their input buffers
+set_input_delay {*}$core -max [expr {0.67 * $core_period}] [get_ports res_data]
 set_input_delay {*}$core -min 0 [get_ports res_data]
-set_input_delay {*}$core -max [expr {0.65 * $core_period}] [get_ports res_valid]
+set_input_delay {*}$core -max [expr {0.71 * $core_period}] [get_ports res_valid]
 set_input_delay {*}$core -min 0 [get_ports res_valid]
 
-# operands, straight to the top's south ports
-set_output_delay {*}$core -max [expr {0.48 * $core_period}] [get_ports opnd_data]
+# operands, to the top's south ports through their output buffers
+set_output_delay {*}$core -max [expr {0.59 * $core_period}] [get_ports opnd_data]
 set_output_delay {*}$core -min 0 [get_ports opnd_data]
 
 # register port and memory test status, to the ends of the north strip
@@ -67,7 +73,7 @@ set_output_delay {*}$core -min 0 $to_strip
 # scan
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_in]
+set_input_delay {*}$core -max [expr {0.60 * $core_period}] [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_out]
+set_output_delay {*}$core -max [expr {0.52 * $core_period}] [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -9,15 +9,15 @@ gds = "build/lff_slice/final.gds"
 # slice port budgets, derived from the top's timing in the slice budget table
 [[timing.port]]
 name = ["res_data*"]
-input_pct = [0.0, 48.0]
+input_pct = [0.0, 67.0]
 
 [[timing.port]]
 name = ["res_valid*"]
-input_pct = [0.0, 65.0]
+input_pct = [0.0, 71.0]
 
 [[timing.port]]
 name = ["opnd_data*"]
-output_pct = [0.0, 48.0]
+output_pct = [0.0, 59.0]
 
 [[timing.port]]
 name = ["rp_rbyte*", "bist_fail*"]
@@ -25,7 +25,7 @@ output_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["byp_late*"]
-input_pct = [0.0, 55.0]
+input_pct = [0.0, 56.0]
 
 [[timing.port]]
 name = ["scan_en", "test_mode"]
@@ -33,15 +33,19 @@ input_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["scan_in*"]
-input_pct = [0.0, 50.0]
+input_pct = [0.0, 60.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_pct = [0.0, 50.0]
+output_pct = [0.0, 52.0]
+
+[[timing.port]]
+name = ["sram_waddr*", "sram_wmask*", "copy_valid", "copy_thread", "rp_wbyte*", "rd_valid*", "rd_reg*", "bist_expect*"]
+input_pct = [0.0, 33.0]
 
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 25.0]
+input_pct = [0.0, 27.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
