@@ -165,40 +165,33 @@ Bumps and power
 
 Power enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, in an array centred on the die. The array follows the outline:
-the die of 482.112 x 192.78 um holds 9 columns and 3 rows, 14 VDD and 13 VSS
-bumps. M8 and M9 carry only power and are filled with pairs of 2 um straps
-every 6.25 um, an eighth of the bump pitch, so that one pair lies under every
-bump row (M8) and column (M9), the VSS strap of each pair to the west or south.
-Each bump is taken as a 16 um square pad, which joins every M9 strap of its
-own net that it covers: two or three straps, whose centres lie 0.5 um east of
-the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
-6.25 um on either side for VSS.
+it has as many rows and columns as keep a whole 16 um pad on the die, so the
+die of 482.112 x 192.78 um holds 10 columns and 4 rows, 20 VDD and 20 VSS
+bumps, with the north row 21.39 um inside the north edge. M8 and M9 carry only
+power and are filled with pairs of 2 um straps every 6.25 um, an eighth of the
+bump pitch, the VSS strap of each pair to the west or south. Each bump is taken
+as a 16 um square pad, which joins every M9 strap of its own net that it
+covers. The pairs are set so that a VSS pad covers three VSS straps (centres
+0.5 um east of the bump column and 6.25 um on either side) and a VDD pad two
+VDD straps (2.75 um west and 3.5 um east of it), because VSS had the larger
+drop.
 
 .. list-table:: Bumps by row (y) and column (x), north row first, centres in um
    :header-rows: 1
    :stub-columns: 1
 
    * - y
-     - 41.056
-     - 91.056
-     - 141.056
-     - 191.056
-     - 241.056
-     - 291.056
-     - 341.056
-     - 391.056
-     - 441.056
-   * - 146.39
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 96.39
+     - 16.056
+     - 66.056
+     - 116.056
+     - 166.056
+     - 216.056
+     - 266.056
+     - 316.056
+     - 366.056
+     - 416.056
+     - 466.056
+   * - 171.39
      - VSS
      - VDD
      - VSS
@@ -208,7 +201,8 @@ the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
      - VSS
      - VDD
      - VSS
-   * - 46.39
+     - VDD
+   * - 121.39
      - VDD
      - VSS
      - VDD
@@ -218,6 +212,29 @@ the bump column and 6.25 um on either side for VDD, and 2.5 um west of it and
      - VDD
      - VSS
      - VDD
+     - VSS
+   * - 71.39
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 21.39
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
 
 The top's sign-off configuration feeds its grid at these bumps, with a point
 on each M9 strap under a bump's pad at the pad's centre row and a third of the

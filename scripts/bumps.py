@@ -65,12 +65,15 @@ def bump_plan(config_path, pdn_path):
     if not pitch:
         fail("no bump_pitch in the grid script")
     pitch = float(pitch.group(1))
+    pad = re.search(r"^set\s+bump_pad\s+([\d.]+)", pdn, re.M)
+    if not pad or float(pad.group(1)) != PAD:
+        fail(f"the grid script's bump_pad is not the {PAD} um pad of the feed points")
 
     # centred on the die, as the grid script places the mesh
     width = die[2] - die[0]
     height = die[3] - die[1]
-    columns = int(width / pitch)
-    rows = int(height / pitch)
+    columns = int((width - PAD) / pitch) + 1
+    rows = int((height - PAD) / pitch) + 1
     if columns < 2 or rows < 1:
         fail(f"a die of {width} x {height} um holds no bump array")
     first_x = die[0] + (width - (columns - 1) * pitch) / 2

@@ -89,212 +89,308 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # bumps on a 50 um pitch, each a 16 um pad fed on every M9 strap of its net under it (python3 scripts/bumps.py --toml)
 sources.VDD = [
-  ["M9", 35.306, 41.057],
-  ["M9", 35.306, 46.390],
-  ["M9", 35.306, 51.723],
-  ["M9", 41.556, 41.057],
-  ["M9", 41.556, 46.390],
-  ["M9", 41.556, 51.723],
-  ["M9", 47.806, 41.057],
-  ["M9", 47.806, 46.390],
-  ["M9", 47.806, 51.723],
-  ["M9", 135.306, 41.057],
-  ["M9", 135.306, 46.390],
-  ["M9", 135.306, 51.723],
-  ["M9", 141.556, 41.057],
-  ["M9", 141.556, 46.390],
-  ["M9", 141.556, 51.723],
-  ["M9", 147.806, 41.057],
-  ["M9", 147.806, 46.390],
-  ["M9", 147.806, 51.723],
-  ["M9", 235.306, 41.057],
-  ["M9", 235.306, 46.390],
-  ["M9", 235.306, 51.723],
-  ["M9", 241.556, 41.057],
-  ["M9", 241.556, 46.390],
-  ["M9", 241.556, 51.723],
-  ["M9", 247.806, 41.057],
-  ["M9", 247.806, 46.390],
-  ["M9", 247.806, 51.723],
-  ["M9", 335.306, 41.057],
-  ["M9", 335.306, 46.390],
-  ["M9", 335.306, 51.723],
-  ["M9", 341.556, 41.057],
-  ["M9", 341.556, 46.390],
-  ["M9", 341.556, 51.723],
-  ["M9", 347.806, 41.057],
-  ["M9", 347.806, 46.390],
-  ["M9", 347.806, 51.723],
-  ["M9", 435.306, 41.057],
-  ["M9", 435.306, 46.390],
-  ["M9", 435.306, 51.723],
-  ["M9", 441.556, 41.057],
-  ["M9", 441.556, 46.390],
-  ["M9", 441.556, 51.723],
-  ["M9", 447.806, 41.057],
-  ["M9", 447.806, 46.390],
-  ["M9", 447.806, 51.723],
-  ["M9", 85.306, 91.057],
-  ["M9", 85.306, 96.390],
-  ["M9", 85.306, 101.723],
-  ["M9", 91.556, 91.057],
-  ["M9", 91.556, 96.390],
-  ["M9", 91.556, 101.723],
-  ["M9", 97.806, 91.057],
-  ["M9", 97.806, 96.390],
-  ["M9", 97.806, 101.723],
-  ["M9", 185.306, 91.057],
-  ["M9", 185.306, 96.390],
-  ["M9", 185.306, 101.723],
-  ["M9", 191.556, 91.057],
-  ["M9", 191.556, 96.390],
-  ["M9", 191.556, 101.723],
-  ["M9", 197.806, 91.057],
-  ["M9", 197.806, 96.390],
-  ["M9", 197.806, 101.723],
-  ["M9", 285.306, 91.057],
-  ["M9", 285.306, 96.390],
-  ["M9", 285.306, 101.723],
-  ["M9", 291.556, 91.057],
-  ["M9", 291.556, 96.390],
-  ["M9", 291.556, 101.723],
-  ["M9", 297.806, 91.057],
-  ["M9", 297.806, 96.390],
-  ["M9", 297.806, 101.723],
-  ["M9", 385.306, 91.057],
-  ["M9", 385.306, 96.390],
-  ["M9", 385.306, 101.723],
-  ["M9", 391.556, 91.057],
-  ["M9", 391.556, 96.390],
-  ["M9", 391.556, 101.723],
-  ["M9", 397.806, 91.057],
-  ["M9", 397.806, 96.390],
-  ["M9", 397.806, 101.723],
-  ["M9", 35.306, 141.057],
-  ["M9", 35.306, 146.390],
-  ["M9", 35.306, 151.723],
-  ["M9", 41.556, 141.057],
-  ["M9", 41.556, 146.390],
-  ["M9", 41.556, 151.723],
-  ["M9", 47.806, 141.057],
-  ["M9", 47.806, 146.390],
-  ["M9", 47.806, 151.723],
-  ["M9", 135.306, 141.057],
-  ["M9", 135.306, 146.390],
-  ["M9", 135.306, 151.723],
-  ["M9", 141.556, 141.057],
-  ["M9", 141.556, 146.390],
-  ["M9", 141.556, 151.723],
-  ["M9", 147.806, 141.057],
-  ["M9", 147.806, 146.390],
-  ["M9", 147.806, 151.723],
-  ["M9", 235.306, 141.057],
-  ["M9", 235.306, 146.390],
-  ["M9", 235.306, 151.723],
-  ["M9", 241.556, 141.057],
-  ["M9", 241.556, 146.390],
-  ["M9", 241.556, 151.723],
-  ["M9", 247.806, 141.057],
-  ["M9", 247.806, 146.390],
-  ["M9", 247.806, 151.723],
-  ["M9", 335.306, 141.057],
-  ["M9", 335.306, 146.390],
-  ["M9", 335.306, 151.723],
-  ["M9", 341.556, 141.057],
-  ["M9", 341.556, 146.390],
-  ["M9", 341.556, 151.723],
-  ["M9", 347.806, 141.057],
-  ["M9", 347.806, 146.390],
-  ["M9", 347.806, 151.723],
-  ["M9", 435.306, 141.057],
-  ["M9", 435.306, 146.390],
-  ["M9", 435.306, 151.723],
-  ["M9", 441.556, 141.057],
-  ["M9", 441.556, 146.390],
-  ["M9", 441.556, 151.723],
-  ["M9", 447.806, 141.057],
-  ["M9", 447.806, 146.390],
-  ["M9", 447.806, 151.723],
+  ["M9", 13.306, 16.057],
+  ["M9", 13.306, 21.390],
+  ["M9", 13.306, 26.723],
+  ["M9", 19.556, 16.057],
+  ["M9", 19.556, 21.390],
+  ["M9", 19.556, 26.723],
+  ["M9", 113.306, 16.057],
+  ["M9", 113.306, 21.390],
+  ["M9", 113.306, 26.723],
+  ["M9", 119.556, 16.057],
+  ["M9", 119.556, 21.390],
+  ["M9", 119.556, 26.723],
+  ["M9", 213.306, 16.057],
+  ["M9", 213.306, 21.390],
+  ["M9", 213.306, 26.723],
+  ["M9", 219.556, 16.057],
+  ["M9", 219.556, 21.390],
+  ["M9", 219.556, 26.723],
+  ["M9", 313.306, 16.057],
+  ["M9", 313.306, 21.390],
+  ["M9", 313.306, 26.723],
+  ["M9", 319.556, 16.057],
+  ["M9", 319.556, 21.390],
+  ["M9", 319.556, 26.723],
+  ["M9", 413.306, 16.057],
+  ["M9", 413.306, 21.390],
+  ["M9", 413.306, 26.723],
+  ["M9", 419.556, 16.057],
+  ["M9", 419.556, 21.390],
+  ["M9", 419.556, 26.723],
+  ["M9", 63.306, 66.057],
+  ["M9", 63.306, 71.390],
+  ["M9", 63.306, 76.723],
+  ["M9", 69.556, 66.057],
+  ["M9", 69.556, 71.390],
+  ["M9", 69.556, 76.723],
+  ["M9", 163.306, 66.057],
+  ["M9", 163.306, 71.390],
+  ["M9", 163.306, 76.723],
+  ["M9", 169.556, 66.057],
+  ["M9", 169.556, 71.390],
+  ["M9", 169.556, 76.723],
+  ["M9", 263.306, 66.057],
+  ["M9", 263.306, 71.390],
+  ["M9", 263.306, 76.723],
+  ["M9", 269.556, 66.057],
+  ["M9", 269.556, 71.390],
+  ["M9", 269.556, 76.723],
+  ["M9", 363.306, 66.057],
+  ["M9", 363.306, 71.390],
+  ["M9", 363.306, 76.723],
+  ["M9", 369.556, 66.057],
+  ["M9", 369.556, 71.390],
+  ["M9", 369.556, 76.723],
+  ["M9", 463.306, 66.057],
+  ["M9", 463.306, 71.390],
+  ["M9", 463.306, 76.723],
+  ["M9", 469.556, 66.057],
+  ["M9", 469.556, 71.390],
+  ["M9", 469.556, 76.723],
+  ["M9", 13.306, 116.057],
+  ["M9", 13.306, 121.390],
+  ["M9", 13.306, 126.723],
+  ["M9", 19.556, 116.057],
+  ["M9", 19.556, 121.390],
+  ["M9", 19.556, 126.723],
+  ["M9", 113.306, 116.057],
+  ["M9", 113.306, 121.390],
+  ["M9", 113.306, 126.723],
+  ["M9", 119.556, 116.057],
+  ["M9", 119.556, 121.390],
+  ["M9", 119.556, 126.723],
+  ["M9", 213.306, 116.057],
+  ["M9", 213.306, 121.390],
+  ["M9", 213.306, 126.723],
+  ["M9", 219.556, 116.057],
+  ["M9", 219.556, 121.390],
+  ["M9", 219.556, 126.723],
+  ["M9", 313.306, 116.057],
+  ["M9", 313.306, 121.390],
+  ["M9", 313.306, 126.723],
+  ["M9", 319.556, 116.057],
+  ["M9", 319.556, 121.390],
+  ["M9", 319.556, 126.723],
+  ["M9", 413.306, 116.057],
+  ["M9", 413.306, 121.390],
+  ["M9", 413.306, 126.723],
+  ["M9", 419.556, 116.057],
+  ["M9", 419.556, 121.390],
+  ["M9", 419.556, 126.723],
+  ["M9", 63.306, 166.057],
+  ["M9", 63.306, 171.390],
+  ["M9", 63.306, 176.723],
+  ["M9", 69.556, 166.057],
+  ["M9", 69.556, 171.390],
+  ["M9", 69.556, 176.723],
+  ["M9", 163.306, 166.057],
+  ["M9", 163.306, 171.390],
+  ["M9", 163.306, 176.723],
+  ["M9", 169.556, 166.057],
+  ["M9", 169.556, 171.390],
+  ["M9", 169.556, 176.723],
+  ["M9", 263.306, 166.057],
+  ["M9", 263.306, 171.390],
+  ["M9", 263.306, 176.723],
+  ["M9", 269.556, 166.057],
+  ["M9", 269.556, 171.390],
+  ["M9", 269.556, 176.723],
+  ["M9", 363.306, 166.057],
+  ["M9", 363.306, 171.390],
+  ["M9", 363.306, 176.723],
+  ["M9", 369.556, 166.057],
+  ["M9", 369.556, 171.390],
+  ["M9", 369.556, 176.723],
+  ["M9", 463.306, 166.057],
+  ["M9", 463.306, 171.390],
+  ["M9", 463.306, 176.723],
+  ["M9", 469.556, 166.057],
+  ["M9", 469.556, 171.390],
+  ["M9", 469.556, 176.723],
 ]
 sources.VSS = [
-  ["M9", 88.556, 41.057],
-  ["M9", 88.556, 46.390],
-  ["M9", 88.556, 51.723],
-  ["M9", 94.806, 41.057],
-  ["M9", 94.806, 46.390],
-  ["M9", 94.806, 51.723],
-  ["M9", 188.556, 41.057],
-  ["M9", 188.556, 46.390],
-  ["M9", 188.556, 51.723],
-  ["M9", 194.806, 41.057],
-  ["M9", 194.806, 46.390],
-  ["M9", 194.806, 51.723],
-  ["M9", 288.556, 41.057],
-  ["M9", 288.556, 46.390],
-  ["M9", 288.556, 51.723],
-  ["M9", 294.806, 41.057],
-  ["M9", 294.806, 46.390],
-  ["M9", 294.806, 51.723],
-  ["M9", 388.556, 41.057],
-  ["M9", 388.556, 46.390],
-  ["M9", 388.556, 51.723],
-  ["M9", 394.806, 41.057],
-  ["M9", 394.806, 46.390],
-  ["M9", 394.806, 51.723],
-  ["M9", 38.556, 91.057],
-  ["M9", 38.556, 96.390],
-  ["M9", 38.556, 101.723],
-  ["M9", 44.806, 91.057],
-  ["M9", 44.806, 96.390],
-  ["M9", 44.806, 101.723],
-  ["M9", 138.556, 91.057],
-  ["M9", 138.556, 96.390],
-  ["M9", 138.556, 101.723],
-  ["M9", 144.806, 91.057],
-  ["M9", 144.806, 96.390],
-  ["M9", 144.806, 101.723],
-  ["M9", 238.556, 91.057],
-  ["M9", 238.556, 96.390],
-  ["M9", 238.556, 101.723],
-  ["M9", 244.806, 91.057],
-  ["M9", 244.806, 96.390],
-  ["M9", 244.806, 101.723],
-  ["M9", 338.556, 91.057],
-  ["M9", 338.556, 96.390],
-  ["M9", 338.556, 101.723],
-  ["M9", 344.806, 91.057],
-  ["M9", 344.806, 96.390],
-  ["M9", 344.806, 101.723],
-  ["M9", 438.556, 91.057],
-  ["M9", 438.556, 96.390],
-  ["M9", 438.556, 101.723],
-  ["M9", 444.806, 91.057],
-  ["M9", 444.806, 96.390],
-  ["M9", 444.806, 101.723],
-  ["M9", 88.556, 141.057],
-  ["M9", 88.556, 146.390],
-  ["M9", 88.556, 151.723],
-  ["M9", 94.806, 141.057],
-  ["M9", 94.806, 146.390],
-  ["M9", 94.806, 151.723],
-  ["M9", 188.556, 141.057],
-  ["M9", 188.556, 146.390],
-  ["M9", 188.556, 151.723],
-  ["M9", 194.806, 141.057],
-  ["M9", 194.806, 146.390],
-  ["M9", 194.806, 151.723],
-  ["M9", 288.556, 141.057],
-  ["M9", 288.556, 146.390],
-  ["M9", 288.556, 151.723],
-  ["M9", 294.806, 141.057],
-  ["M9", 294.806, 146.390],
-  ["M9", 294.806, 151.723],
-  ["M9", 388.556, 141.057],
-  ["M9", 388.556, 146.390],
-  ["M9", 388.556, 151.723],
-  ["M9", 394.806, 141.057],
-  ["M9", 394.806, 146.390],
-  ["M9", 394.806, 151.723],
+  ["M9", 60.306, 16.057],
+  ["M9", 60.306, 21.390],
+  ["M9", 60.306, 26.723],
+  ["M9", 66.556, 16.057],
+  ["M9", 66.556, 21.390],
+  ["M9", 66.556, 26.723],
+  ["M9", 72.806, 16.057],
+  ["M9", 72.806, 21.390],
+  ["M9", 72.806, 26.723],
+  ["M9", 160.306, 16.057],
+  ["M9", 160.306, 21.390],
+  ["M9", 160.306, 26.723],
+  ["M9", 166.556, 16.057],
+  ["M9", 166.556, 21.390],
+  ["M9", 166.556, 26.723],
+  ["M9", 172.806, 16.057],
+  ["M9", 172.806, 21.390],
+  ["M9", 172.806, 26.723],
+  ["M9", 260.306, 16.057],
+  ["M9", 260.306, 21.390],
+  ["M9", 260.306, 26.723],
+  ["M9", 266.556, 16.057],
+  ["M9", 266.556, 21.390],
+  ["M9", 266.556, 26.723],
+  ["M9", 272.806, 16.057],
+  ["M9", 272.806, 21.390],
+  ["M9", 272.806, 26.723],
+  ["M9", 360.306, 16.057],
+  ["M9", 360.306, 21.390],
+  ["M9", 360.306, 26.723],
+  ["M9", 366.556, 16.057],
+  ["M9", 366.556, 21.390],
+  ["M9", 366.556, 26.723],
+  ["M9", 372.806, 16.057],
+  ["M9", 372.806, 21.390],
+  ["M9", 372.806, 26.723],
+  ["M9", 460.306, 16.057],
+  ["M9", 460.306, 21.390],
+  ["M9", 460.306, 26.723],
+  ["M9", 466.556, 16.057],
+  ["M9", 466.556, 21.390],
+  ["M9", 466.556, 26.723],
+  ["M9", 472.806, 16.057],
+  ["M9", 472.806, 21.390],
+  ["M9", 472.806, 26.723],
+  ["M9", 10.306, 66.057],
+  ["M9", 10.306, 71.390],
+  ["M9", 10.306, 76.723],
+  ["M9", 16.556, 66.057],
+  ["M9", 16.556, 71.390],
+  ["M9", 16.556, 76.723],
+  ["M9", 22.806, 66.057],
+  ["M9", 22.806, 71.390],
+  ["M9", 22.806, 76.723],
+  ["M9", 110.306, 66.057],
+  ["M9", 110.306, 71.390],
+  ["M9", 110.306, 76.723],
+  ["M9", 116.556, 66.057],
+  ["M9", 116.556, 71.390],
+  ["M9", 116.556, 76.723],
+  ["M9", 122.806, 66.057],
+  ["M9", 122.806, 71.390],
+  ["M9", 122.806, 76.723],
+  ["M9", 210.306, 66.057],
+  ["M9", 210.306, 71.390],
+  ["M9", 210.306, 76.723],
+  ["M9", 216.556, 66.057],
+  ["M9", 216.556, 71.390],
+  ["M9", 216.556, 76.723],
+  ["M9", 222.806, 66.057],
+  ["M9", 222.806, 71.390],
+  ["M9", 222.806, 76.723],
+  ["M9", 310.306, 66.057],
+  ["M9", 310.306, 71.390],
+  ["M9", 310.306, 76.723],
+  ["M9", 316.556, 66.057],
+  ["M9", 316.556, 71.390],
+  ["M9", 316.556, 76.723],
+  ["M9", 322.806, 66.057],
+  ["M9", 322.806, 71.390],
+  ["M9", 322.806, 76.723],
+  ["M9", 410.306, 66.057],
+  ["M9", 410.306, 71.390],
+  ["M9", 410.306, 76.723],
+  ["M9", 416.556, 66.057],
+  ["M9", 416.556, 71.390],
+  ["M9", 416.556, 76.723],
+  ["M9", 422.806, 66.057],
+  ["M9", 422.806, 71.390],
+  ["M9", 422.806, 76.723],
+  ["M9", 60.306, 116.057],
+  ["M9", 60.306, 121.390],
+  ["M9", 60.306, 126.723],
+  ["M9", 66.556, 116.057],
+  ["M9", 66.556, 121.390],
+  ["M9", 66.556, 126.723],
+  ["M9", 72.806, 116.057],
+  ["M9", 72.806, 121.390],
+  ["M9", 72.806, 126.723],
+  ["M9", 160.306, 116.057],
+  ["M9", 160.306, 121.390],
+  ["M9", 160.306, 126.723],
+  ["M9", 166.556, 116.057],
+  ["M9", 166.556, 121.390],
+  ["M9", 166.556, 126.723],
+  ["M9", 172.806, 116.057],
+  ["M9", 172.806, 121.390],
+  ["M9", 172.806, 126.723],
+  ["M9", 260.306, 116.057],
+  ["M9", 260.306, 121.390],
+  ["M9", 260.306, 126.723],
+  ["M9", 266.556, 116.057],
+  ["M9", 266.556, 121.390],
+  ["M9", 266.556, 126.723],
+  ["M9", 272.806, 116.057],
+  ["M9", 272.806, 121.390],
+  ["M9", 272.806, 126.723],
+  ["M9", 360.306, 116.057],
+  ["M9", 360.306, 121.390],
+  ["M9", 360.306, 126.723],
+  ["M9", 366.556, 116.057],
+  ["M9", 366.556, 121.390],
+  ["M9", 366.556, 126.723],
+  ["M9", 372.806, 116.057],
+  ["M9", 372.806, 121.390],
+  ["M9", 372.806, 126.723],
+  ["M9", 460.306, 116.057],
+  ["M9", 460.306, 121.390],
+  ["M9", 460.306, 126.723],
+  ["M9", 466.556, 116.057],
+  ["M9", 466.556, 121.390],
+  ["M9", 466.556, 126.723],
+  ["M9", 472.806, 116.057],
+  ["M9", 472.806, 121.390],
+  ["M9", 472.806, 126.723],
+  ["M9", 10.306, 166.057],
+  ["M9", 10.306, 171.390],
+  ["M9", 10.306, 176.723],
+  ["M9", 16.556, 166.057],
+  ["M9", 16.556, 171.390],
+  ["M9", 16.556, 176.723],
+  ["M9", 22.806, 166.057],
+  ["M9", 22.806, 171.390],
+  ["M9", 22.806, 176.723],
+  ["M9", 110.306, 166.057],
+  ["M9", 110.306, 171.390],
+  ["M9", 110.306, 176.723],
+  ["M9", 116.556, 166.057],
+  ["M9", 116.556, 171.390],
+  ["M9", 116.556, 176.723],
+  ["M9", 122.806, 166.057],
+  ["M9", 122.806, 171.390],
+  ["M9", 122.806, 176.723],
+  ["M9", 210.306, 166.057],
+  ["M9", 210.306, 171.390],
+  ["M9", 210.306, 176.723],
+  ["M9", 216.556, 166.057],
+  ["M9", 216.556, 171.390],
+  ["M9", 216.556, 176.723],
+  ["M9", 222.806, 166.057],
+  ["M9", 222.806, 171.390],
+  ["M9", 222.806, 176.723],
+  ["M9", 310.306, 166.057],
+  ["M9", 310.306, 171.390],
+  ["M9", 310.306, 176.723],
+  ["M9", 316.556, 166.057],
+  ["M9", 316.556, 171.390],
+  ["M9", 316.556, 176.723],
+  ["M9", 322.806, 166.057],
+  ["M9", 322.806, 171.390],
+  ["M9", 322.806, 176.723],
+  ["M9", 410.306, 166.057],
+  ["M9", 410.306, 171.390],
+  ["M9", 410.306, 176.723],
+  ["M9", 416.556, 166.057],
+  ["M9", 416.556, 171.390],
+  ["M9", 416.556, 176.723],
+  ["M9", 422.806, 166.057],
+  ["M9", 422.806, 171.390],
+  ["M9", 422.806, 176.723],
 ]
 
 # clock-domain crossings of the top

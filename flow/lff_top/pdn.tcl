@@ -5,10 +5,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strip and channel cells, M7 over everything, and an M8/M9 mesh fed at the 50 um bumps
 set bump_pitch 50.0
+set bump_pad 16.0
 set core [[ord::get_db_block] getCoreArea]
 set die [[ord::get_db_block] getDieArea]
-set columns [expr {int([$die dx] / 1000.0 / $bump_pitch)}]
-set rows [expr {int([$die dy] / 1000.0 / $bump_pitch)}]
+# as many rows and columns as have their whole pad on the die
+set columns [expr {int(([$die dx] / 1000.0 - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(([$die dy] / 1000.0 - $bump_pad) / $bump_pitch) + 1}]
 set first_column [expr {([$die dx] / 1000.0 - ($columns - 1) * $bump_pitch) / 2}]
 set first_row [expr {([$die dy] / 1000.0 - ($rows - 1) * $bump_pitch) / 2}]
 
@@ -27,12 +29,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offs
 # M7 pairs every 4.32 um: the routed top of top route 7 dropped 1.805% on VSS in the strip with them every
 # 8.64 um, over the top's 1.8% share; M7 carries 7% of its tracks' worth of signal wire
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 2.0
-# M8 and M9 carry only power, so they are filled with pairs at an eighth of the bump pitch, one pair under each
-# bump row and column; 2 um is the widest strap that the layers allow
+# M8 and M9 carry only power, so they are filled with pairs at an eighth of the bump pitch; 2 um is the widest
+# strap that the layers allow
+# a pad covers three straps of one net and two of the other, so the pairs are set to give VSS the three
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
-    -offset [expr {fmod($first_row - 2.5 - [$core yMin] / 1000.0, $bump_pitch / 8)}]
+    -offset [expr {fmod($first_row - 5.75 - [$core yMin] / 1000.0, $bump_pitch / 8)}]
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch [expr {$bump_pitch / 8}] \
-    -offset [expr {fmod($first_column - 2.5 - [$core xMin] / 1000.0, $bump_pitch / 8)}]
+    -offset [expr {fmod($first_column - 5.75 - [$core xMin] / 1000.0, $bump_pitch / 8)}]
 add_pdn_connect -grid top -layers {M1 M3}
 add_pdn_connect -grid top -layers {M3 M6}
 # default via arrays between M6 and M7 break the V6 spacing rule
