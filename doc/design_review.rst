@@ -7,7 +7,10 @@ as below. The second review covered later changes to the architecture in the
 same way. A review of the plan's later changes (per-field owed bits and tags,
 ``core_ready``, the BIST start bit, depth 4 with the one-hot ``byp_late``, the
 taller north strip, the scaled SRAM views and the register-port timing) found
-the cases of the last table, some of which are still open.
+the cases of the third table, some of which are still open. A review of the
+floorplan and grid as built (the taller strip, the wider channels, the top's
+grid without M2 rails, the denser M7 straps and the bump array) found the
+cases of the last table.
 
 Tests are named by the testbench's runs (``+test=NAME``). Assertions named
 below are active in every run.
@@ -285,13 +288,15 @@ Review of the changes
      - minor
      - The slice and top shares of the ``opnd_data`` path leave nothing for
        clock insertion delay or the skew between the two clock trees.
-     - Open until the clock trees are built. The shares are then derived
-       again from the latencies of the built trees. With both trees built
-       and routed, flat timing of both levels' netlists with each slice's
-       SPEF meets setup on every path across the slice boundary with
-       +60.7 ps at SS (run record top route 8). The shares were not derived
-       again from the trees' latencies.
-     - timing of both levels after clock tree synthesis
+     - Settled with the built trees. At SS the slices' registers are clocked
+       41 to 45 ps ahead of the top's, and the top's buffers and wires took
+       more of the cycle than the first budgets gave it, by up to 18.5% for
+       ``res_data`` and 10.9% for ``opnd_data`` (slice port budgets, section
+       Shares from the built trees, from run top route 8). The slice budgets
+       were raised by those amounts, so that the slice alone sees about the
+       slack that the top leaves it.
+     - timing of both levels after clock tree synthesis, the slice's sign-off
+       under the new budgets (run top route 9)
    * - T10
      - minor
      - The register-port timing (the access at the fourth ``clk`` edge after
@@ -302,3 +307,106 @@ Review of the changes
        needs, the outcome of closer edges and how long before a rising
        ``tck`` edge ``trst_n`` must rise.
      - ``regport``, ``reset_tap``
+
+Review of the floorplan and grid
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - How it was settled
+     - Covered by
+   * - U1
+     - major
+     - The die is 482.112 x 192.78, 2.50:1, against the specification's
+       about 3:1, and the floorplan check's bound of 2.5 leaves nothing to
+       spare: one more strip row gives 2.497. A slice of the same core area
+       drawn at 60.48 x 112.59 would give a top of 551.232 x 173.61, 3.18:1,
+       with the same strip and channels.
+     - Open. The outline of both levels is frozen with the RTL, and a new
+       slice outline means a new slice floorplan, pin plan and grid and a
+       new top. It has not been drawn.
+     - floorplan check, global route of the top on a new outline
+   * - U2
+     - major
+     - The 9 x 3 bump array counted whole pitches on the die and left its
+       north row 46.39 inside the north edge, where the strip's drop was
+       worst. A 10 x 4 array keeps every 16 um pad on the die and has a row
+       21.39 inside that edge.
+     - Fixed. The array has as many rows and columns as keep a whole pad on
+       the die, 10 x 4 (floorplan, section Power grid).
+     - ``make bumps``, sign-off drop of the top (run top route 9)
+   * - U3
+     - major
+     - The dispatch and retire inputs were budgeted as short paths, but they
+       reach column registers over the westmost and eastmost slices with a
+       fan-out of eight.
+     - Met on the routed top with OCV: ``disp_valid`` to ``column[7]``
+       +71.0 ps, ``ret_row`` and ``ret_valid`` to ``column[0]`` +100.0 ps
+       and +86.1 ps at SS (run top route 8). The plan's boundary table now
+       gives these figures.
+     - sign-off setup of the top
+   * - U4
+     - minor
+     - The operand status registers of lanes 8 to 15 stand in the strip,
+       far from their pins in the east channels, not next to them.
+     - Met on the routed top: ``opnd_owed``, ``opnd_tag``, ``opnd_ready``
+       and ``opnd_valid`` +146.6 to +168.2 ps at SS (run top route 8).
+     - sign-off setup of the top
+   * - U5
+     - major
+     - The top's drop on the denser M7 grid was quoted from the netlist of
+       an earlier route, with no routing, DRC or timing on that grid.
+     - No fault in the design, but the floorplan document said it poorly.
+       Run top route 8 rebuilt the top on that grid and passed timing, DRC
+       and the drop on one routed database. The document now says so.
+     - whole sign-off of the top (run top route 8)
+   * - U6
+     - minor
+     - A pad covered three M9 straps of VDD and two of VSS, so VSS, the rail
+       with the larger drop, was fed at 26 points and VDD at 42.
+     - Fixed. The M8 and M9 pairs were moved so that a VSS pad covers three
+       VSS straps. VSS is now fed at 60 strap points and VDD at 40.
+     - ``make bumps``, sign-off drop of the top (run top route 9)
+   * - U7
+     - minor
+     - The count of 157 places in a channel ignored the M7 straps, which
+       take about 47 of its 135 M7 tracks.
+     - The floorplan document counts 134 places. The channels held 88 to 95
+       pins, the middle one 93% of its M7 places (run top route 8).
+     - top pin placement, global route of the top
+   * - U8
+     - minor
+     - If the router lets a pin's V1 cut abut the keep-out, its corner lies
+       25.2 nm from the rail's cut, against the deck's 30 nm.
+     - Open. The routed top of run top route 8 had no V1.S.3 marker in the
+       deck's windows (196 of 980), and the rest of the die was not checked.
+       Extending the keep-out to 24 nm along the rail would settle it without
+       relying on the router, and has not been tried.
+     - DRC of the top
+   * - U9
+     - minor
+     - The congestion table of the slice has no row for the grid in use
+       (M5 at 2.16 with M6 at 4.32).
+     - The floorplan document now gives that grid's global route (no
+       overflow, run slice route 1) and its clean detailed route.
+     - global and detailed route of the slice
+   * - U10
+     - minor
+     - The slice's north edge had no stated pin count or pitch.
+     - It holds 510 pins two M5 tracks apart, 98% of its places at that
+       spacing (floorplan, section Pins). It routes, but leaves no room for
+       more north pins without a third layer or a wider slice.
+     - floorplan check, routing of the slice
+   * - U11
+     - minor
+     - The plan still gave the first estimates (6 um channels, a 30 um strip,
+       500 x 175 at 2.9, about 10 x 3 bumps), and the floorplan document
+       called measured drops unmeasured.
+     - The plan gives the built figures beside the estimates, and the stale
+       sentences were removed.
+     - none (documents)

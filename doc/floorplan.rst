@@ -76,7 +76,11 @@ its ``res_valid`` bit and its ``res_data`` byte, then operand lanes 8 to 15,
 each in lane order from west to east. They stand five M5 tracks apart
 (0.24), over 43.7 in the middle of the edge, so that the top's ports can stand
 straight below them. Every other port is on the north edge on M5, with ``clk``
-in the middle.
+in the middle. That edge holds 510 pins two M5 tracks apart (0.096), from
+0.78 to 50.99, which is 98% of the places that the edge has at that spacing.
+It routed without violation in run top route 8, but it leaves no room for
+more north pins at that spacing, and a new one needs a third track layer
+(M3) or a wider slice.
 
 Top
 ---
@@ -115,15 +119,25 @@ before any detour. At 40.5 with the committed grid it offered about 1,700
 tracks, and global routing overflowed by 146,958.
 
 The strip is as tall as the die's aspect allows. The floorplan check holds
-the aspect to at least 2.5, the project's reading of "about 3:1", and the
-channels are the widest multiple of 1.728 below the specification's 10, so
-that the die is as wide as the slices and channels allow. The strip then holds
-9,035 um\ :sup:`2` of placed cells, 35% of its area, and global placement
+the aspect to at least 2.5, and the channels are the widest multiple of 1.728
+below the specification's 10, so that the die is as wide as the slices and
+channels allow. At 2.50 the die sits at the bound with nothing to spare, and
+2.50 is short of the specification's "about 3:1". A slice of the same core
+area drawn wider and lower (a die of 60.48 x 112.59, core 58.32 x 110.43)
+would give a top of 551.232 x 173.61, 3.18:1, with the same strip and
+channels. That outline has not been drawn or routed (design review, case
+U1).
+
+The strip holds 9,035 um\ :sup:`2` of placed cells, 35% of its area, and global placement
 runs at a density of 0.45 so that the compare logic is not packed into the
 few bins that the routes then cannot serve.
 
 Each channel carries about 90 of the 626 south control pins on M5 and M7, two
-tracks apart, against 90 + 67 = 157 places. The operand lanes stand in lane
+tracks apart. M5 offers 90 places in a channel. Two M7 strap pairs cross
+every channel and cover about 47 of its 135 M7 tracks, so M7 offers 44
+places, and a channel 134 in all. In run top route 8 the channels held 88 to
+95 pins, 49 to 54 on M5 and 37 to 41 on M7, the most in the middle channel
+(71% of its places, 93% of its M7 places). The operand lanes stand in lane
 order from west to east, and the 114 result control pins between lanes 7 and
 8, mostly in the middle channel, because the result stages that they feed sit
 near the middle of the strip and reach the tag checks of every lane. In the
@@ -150,9 +164,12 @@ into the channels and the band, which left the worst path 532 ps short. At
 global routing overflowed as above. The run records top route 1 to 5 give the
 steps to 54.0.
 
-The bumps stand 50 apart in 9 columns and 3 rows, centred on the die (columns
-from x = 41.056, rows from y = 46.39), VDD and VSS alternating along every row
-and column.
+The bumps stand 50 apart in 10 columns and 4 rows, centred on the die (columns
+from x = 16.056, rows from y = 21.39), VDD and VSS alternating along every row
+and column. That is as many as keep a whole 16 pad on the die, and it puts the
+north row 21.39 inside the north edge, where the strip's drop was worst. Runs
+up to top route 8 had 9 columns and 3 rows (27 bumps, the north row 46.39
+inside the edge), counted as whole pitches on the die.
 
 Register placement
 ~~~~~~~~~~~~~~~~~~
@@ -262,8 +279,8 @@ pattern left 1,270 (run record top route 3). The M3 straps stand on M3
 tracks, where the rail stacks of the slice's pattern already put an M3 pad
 on every row. By a hand estimate at 4 uW per um\ :sup:`2`, the rails, M3 and
 M6 add about 1 mV (0.15%) to the drop of the slice's pattern. The top's drop
-of 0.97% and 1.30% below was analysed with the slice's pattern and has not
-been analysed on this grid.
+of 0.97% and 1.30% below was analysed with the slice's pattern; the routed
+tops of top route 7 and 8 were analysed on this grid.
 
 Without M2 rails the rails' V1 cuts have no M2 end-cap towards the next
 rows, and the deck asks 30 nm corner to corner between two such cuts
@@ -287,9 +304,17 @@ slices. The routed top of top route 7, with M7 pairs every 8.64 um, then
 dropped 1.805% on VSS in sign-off (limit 1.8%), worst in the north of the
 strip, where the last M6 pair stood 5.3 um below the core's edge. With M7
 pairs every 4.32 um and one more M6 pair 1.08 um inside the north edge the
-same netlist dropped 1.68% on VSS and 1.51% on VDD; M7 carries signal wire
-on about 7% of its tracks' worth at global route, so the straps cost no
-overflow.
+same netlist dropped 1.68% on VSS and 1.51% on VDD. Run top route 8 then
+rebuilt the top on that grid from the RTL, routed it with no violation, and
+passed the whole sign-off on that one database, drop included (1.68% on VSS,
+1.51% on VDD). M7 carries signal wire on about 7% of its tracks' worth at
+global route, so the straps cost no overflow.
+
+In that grid each bump's pad covered three M9 straps of VDD and two of VSS,
+so VSS, the rail with the larger drop, was fed at 26 strap points and VDD at
+42. The M8 and M9 pairs were then moved 3.25 so that a VSS pad covers three
+VSS straps and a VDD pad two VDD straps, and with the 10 x 4 array VSS is
+fed at 60 strap points and VDD at 40.
 
 The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
 channels between the SRAM columns hold the SRAMs' clock buffers and the hold
@@ -328,6 +353,8 @@ small gain. A placement density of 0.45 in place of 0.62 spreads the operand
 path towards its pins and lowers the overflow at 4.32 to 9 tracks, for the same
 slack, and is the one in use.
 
-The static drop of either grid has not been measured yet. The limits are
-0.6% of the supply for the slice and 1.8% for the top (see the power grid of
-the plan).
+The M5 pitch in use, 2.16, came later, from the slice's drop in the SRAM pin
+channels (above). With it the routed slice of run slice route 1 left 925 gcell
+edges over their adjusted capacity at global route, all with free tracks, and
+no overflow, and detailed routing ended with no violation. The slice's drop
+is 0.185% against its 0.6% share (run top route 8).

@@ -600,7 +600,7 @@ Floorplan
 
 The die is a rectangle of about 3:1. The eight slices stand side by side as
 columns, byte 0 at the west, with channels of at most 10 um between them
-(planned 6 um). The top logic fills a north strip across the whole width, so
+(8.64 um as built). The top logic fills a north strip across the whole width, so
 that its fanout to the eight slices is short and the same for every column.
 The register port sits at the east end of the strip and the TAP and BIST
 control at its west end. The compare logic of each field class is placed above
@@ -622,29 +622,43 @@ going north, operand status going south). M8 and M9 carry only power.
 Sizes
 ~~~~~
 
-The sizes below are estimates for the first floorplan. The first synthesis
-sets the cell counts, the final depth and with them the die outline, which the
-run records keep. Where a level is off its estimate, the slice size and the
-strip height are recomputed from the counted cells, never padded or cut.
+The sizes below are the estimates of the first floorplan, beside the outline
+that the first synthesis and routing gave and that was frozen with the RTL.
+Where a level was off its estimate, the slice size and the strip height were
+recomputed from the counted cells, never padded or cut. The derivation of the
+built outline is in the floorplan document.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 25 40 35
 
    * - Item
      - Estimate
+     - As built
    * - slice cells
      - 22,000 cells at about 0.11 um\ :sup:`2` each, 2,400 um\ :sup:`2`
+     - 10,243 cells, 1,638 um\ :sup:`2` as placed
    * - slice SRAMs
      - 6 x 8.36 um x 28 um = 1,404 um\ :sup:`2`
+     - the same
    * - slice core at 48% utilization
      - (2,400 + 1,404) / 0.48 = 7,926 um\ :sup:`2`, about 56 um x 142 um
+     - 49.68 um x 129.60 um at 47.9%, die 51.84 um x 131.76 um
+   * - channels
+     - 6 um
+     - 8.64 um
+   * - north strip
+     - 30 um
+     - 54.0 um, set by its east-west wiring for about 41,900 cells
    * - die width
      - 8 x 56 + 7 x 6 = 490 um, about 500 um with the pin margins
+     - 482.112 um
    * - die height
      - 142 um of slice + 30 um of strip, about 175 um with the margins
+     - 192.78 um
    * - aspect ratio
      - 500 / 175 = 2.9
+     - 2.50, short of the specification's about 3:1 (design review, case U1)
 
 The slice's 48% starting utilization counts cells, taps and macros over the
 core and fixes the outline at RTL freeze. The six SRAMs take 25 um of the
@@ -667,7 +681,11 @@ own 56 um stretch. At two tracks a pin on M5 (48 nm pitch) the stretch offers
 (114 for results and 512 for operands) stand in the seven channels. On M5 and
 M7 at two tracks a pin, a 6 um channel offers 62 + 46 = 108 slots, 756 in all,
 so the channels are 83% full. If the pins or their escape to M7 do not route,
-the channels are widened towards their 10 um limit (1,274 slots, 49%). The
+the channels are widened towards their 10 um limit (1,274 slots, 49%). As
+built, each slice's 182 south pins span 43.7 um of its 51.84 um stretch, and
+the 8.64 um channels offer 90 M5 and 44 M7 places each, since two M7 strap
+pairs cross every channel. They hold 88 to 95 control pins each (floorplan
+document, section Top). The
 ``res_valid`` pins sit in the middle channel, between slices 3 and 4, because
 they enable result stage 0 in all eight slices without a register on the way.
 
@@ -706,6 +724,18 @@ Timing across the boundary
    * - register-port pins
      - 5 ns x 0.55 - 33 ps = 2,717 ps on ``rp_clk``.
 
+On the routed top of run top route 8 every one of these paths met its budget
+at SS with 5% OCV, although several are longer than the table assumes. The
+dispatch and retire inputs reach column registers over the westmost and
+eastmost slices, and each bit fans out to eight copies: ``disp_valid`` to ``column[7]`` had +71.0 ps,
+``ret_row`` and ``ret_valid`` to ``column[0]`` +100.0 ps and +86.1 ps. The
+operand status registers of lanes 8 to 15 stand in the strip well away from
+their pins in the east channels, and ``opnd_owed``, ``opnd_tag``,
+``opnd_ready`` and ``opnd_valid`` had +146.6 to +168.2 ps. The result
+control inputs had +80.1 ps (``res_dst_reg``), ``res_valid`` +80.9 ps, and
+the cycle-C selects +99.7 ps (``byp_sel``) and +66.3 ps (``byp_late``) at
+the slice pins.
+
 Write enables and selects that go to all eight slices come from one register
 copy per column, placed in the strip above the column, to keep their fanout
 and wire short. ``byp_late`` is the exception, because it carries the compare
@@ -717,7 +747,8 @@ Power grid
 
 Supply enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, across the whole outline. The bump plan is drawn from the final
-outline, and the 500 um x 175 um estimate holds about 10 x 3 bumps. M9 and M8
+outline: the built die of 482.112 um x 192.78 um holds 10 x 4 bumps, as many
+as keep a whole 16 um pad on the die. M9 and M8
 form a mesh under the bumps, and M7 straps bring it down onto the slices' M6
 supply pins and onto the top's own grid. Each slice has its own grid from M6
 down to the M1 rails. The strap pitch and width in the slice are chosen from
