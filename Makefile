@@ -194,6 +194,13 @@ route-check-top: $(TOP_RESULTS)/3_5_place_dp.odb flow/lff_top/congestion.tcl flo
 		grep "^route:" $(TOP)/congestion.log; \
 		[ $$status -eq 0 ] || { grep -v "^\[INFO" $(TOP)/congestion.log | grep -v "^route:" | tail -5; exit 1; }
 
+# cell area in the north strip above each slice, on the routed top
+.PHONY: strip-density
+strip-density: $(TOP_RESULTS)/6_final.odb flow/lff_top/strip_density.tcl
+	@DESIGN_DB=$< $(ROUTER_RUN) flow/lff_top/strip_density.tcl > $(TOP)/strip_density.log 2>&1; status=$$?; \
+		grep "^strip:" $(TOP)/strip_density.log; \
+		[ $$status -eq 0 ] || { tail -5 $(TOP)/strip_density.log; exit 1; }
+
 # clock tree, routing and finishing of the top
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD))
 

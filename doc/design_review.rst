@@ -250,9 +250,11 @@ Review of the changes
        field 0 and field 1 compares are spread over several columns. The
        routed top with the compares in one column routes without violation
        and meets setup at SS with +56.2 ps in its whole sign-off (run record
-       top route 8), so they were not spread; the density above those two
-       columns was not measured on its own.
-     - placement of the top
+       top route 8), so they were not spread. On that routed top, cells
+       cover (``make strip-density``) 6.9% of the strip above slice 0 and 37.4% above slice 1,
+       against 33% to 40% above slices 2 to 6, so neither column is denser
+       than the rest.
+     - placement of the top, ``make strip-density``
    * - T5
      - major
      - ``core_ready`` falls at the edge at which the internal reset starts, so
