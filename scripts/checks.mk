@@ -1,5 +1,5 @@
 # own checks of the targets that sign-off does not measure, on the final layout of both levels
-.PHONY: checks check-cells check-utilization check-channels reset-sim
+.PHONY: checks check-cells check-utilization check-channels floorplan-check-top reset-sim
 
 FINAL_SLICE_NETLIST ?= $(BUILD)/lff_slice/final.v
 FINAL_TOP_NETLIST ?= $(BUILD)/lff_top/final.v
@@ -8,7 +8,7 @@ FINAL_SLICE_DEF ?= $(BUILD)/lff_slice/final.def
 FINAL_TOP_DEF ?= $(BUILD)/lff_top/final.def
 SLICE_OUTLINE ?= $(BUILD)/lff_slice/lff_slice.lef
 
-checks: check-cells check-utilization check-channels reset-sim
+checks: check-cells check-utilization check-channels floorplan-check-top reset-sim
 
 # threshold mix of each level, then of the whole
 check-cells: $(FINAL_SLICE_NETLIST) $(FINAL_TOP_NETLIST) $(SLICE_OUTLINE) scripts/check_cells.py
@@ -23,6 +23,11 @@ check-utilization: $(START_SLICE_DEF) $(FINAL_SLICE_DEF) scripts/check_cells.py
 
 check-channels: $(FINAL_TOP_DEF) $(SLICE_OUTLINE) scripts/check_channels.py scripts/check_cells.py
 	$(PYTHON) scripts/check_channels.py --def $(FINAL_TOP_DEF) --lef $(SLICE_OUTLINE)
+
+# outline, aspect, slice order and orientation, pin sides and layers of the routed top
+floorplan-check-top: $(FINAL_TOP_DEF) $(SLICE_OUTLINE) scripts/check_floorplan.py flow/lff_top/config.mk
+	$(PYTHON) scripts/check_floorplan.py --level top --def $(FINAL_TOP_DEF) --config flow/lff_top/config.mk \
+		--lef $(KIT_LEF) $(SLICE_OUTLINE)
 
 # four-state reset of both netlists, with tck stopped and with tck running
 RESET_SIM = $(PYTHON) scripts/reset_sim.py --simulator "$(SIMULATE)" --platform $(PLATFORM_DIR) \
