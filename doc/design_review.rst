@@ -329,10 +329,12 @@ Review of the floorplan and grid
        spare: one more strip row gives 2.497. A slice of the same core area
        drawn at 60.48 x 112.59 would give a top of 551.232 x 173.61, 3.18:1,
        with the same strip and channels.
-     - Open. The outline of both levels is frozen with the RTL, and a new
-       slice outline means a new slice floorplan, pin plan and grid and a
-       new top. It has not been drawn.
-     - floorplan check, global route of the top on a new outline
+     - Open. A trial of that outline (run top route 10) routed the slice
+       with setup +69.6 ps, but the top missed setup by 74.4 ps and the slew
+       limit on nets that cross from one channel to the next under a slice,
+       where only the 2.7 um band is free. The top needs its control-port
+       logic kept out of that band first.
+     - ``make floorplan-check-top``, a whole sign-off on a new outline
    * - U2
      - major
      - The 9 x 3 bump array counted whole pitches on the die and left its
@@ -341,7 +343,8 @@ Review of the floorplan and grid
        21.39 inside that edge.
      - Fixed. The array has as many rows and columns as keep a whole pad on
        the die, 10 x 4 (floorplan, section Power grid).
-     - ``make bumps``, sign-off drop of the top (run top route 9)
+     - ``make bumps``, sign-off drop of the top, 1.30% (VDD) and 1.11%
+       (VSS) from 1.51% and 1.68% (run top route 9)
    * - U3
      - major
      - The dispatch and retire inputs were budgeted as short paths, but they

@@ -125,8 +125,9 @@ channels allow. At 2.50 the die sits at the bound with nothing to spare, and
 2.50 is short of the specification's "about 3:1". A slice of the same core
 area drawn wider and lower (a die of 60.48 x 112.59, core 58.32 x 110.43)
 would give a top of 551.232 x 173.61, 3.18:1, with the same strip and
-channels. That outline has not been drawn or routed (design review, case
-U1).
+channels. A trial of that outline routed the slice but not yet the top,
+whose nets between neighbouring channels then crossed under the slices in the
+band (run record top route 10, design review, case U1).
 
 The strip holds 9,035 um\ :sup:`2` of placed cells, 35% of its area, and global placement
 runs at a density of 0.45 so that the compare logic is not packed into the
@@ -314,7 +315,8 @@ In that grid each bump's pad covered three M9 straps of VDD and two of VSS,
 so VSS, the rail with the larger drop, was fed at 26 strap points and VDD at
 42. The M8 and M9 pairs were then moved 3.25 so that a VSS pad covers three
 VSS straps and a VDD pad two VDD straps, and with the 10 x 4 array VSS is
-fed at 60 strap points and VDD at 40.
+fed at 60 strap points and VDD at 40. The routed top of run top route 9 then
+dropped 1.11% on VSS and 1.30% on VDD in sign-off.
 
 The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
 channels between the SRAM columns hold the SRAMs' clock buffers and the hold

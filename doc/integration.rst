@@ -98,7 +98,7 @@ Clocks
      - 5 ns, 10 ns in scan shift
      - the register-port requester's clock, asynchronous to ``clk``
    * - ``tck``
-     - 20 ns
+     - 20 ns, 10 ns in scan shift
      - the chip's test access controller, asynchronous to both
 
 The ``rp_`` budgets are relative to ``rp_clk`` at the block's pin, so the
@@ -157,7 +157,7 @@ undefined, so no entry written before BIST may be retired after it.
 Scan has 38 chains, numbered as in the interface specification. During scan
 test ``test_mode`` is held high, which bypasses the reset synchronizers, holds
 ``trst_n`` inactive and keeps the SRAMs disabled. ``scan_en`` selects shift.
-``clk`` and ``rp_clk`` shift at 100 MHz and ``tck`` at its own 50 MHz. Outside
+``clk``, ``rp_clk`` and ``tck`` shift at 100 MHz. Outside
 scan test ``scan_en`` and ``test_mode`` must be low.
 
 Bumps and power

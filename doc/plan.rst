@@ -573,7 +573,7 @@ Clocks and modes
    * - ``tck``
      - 20 ns
      - 20 ns
-     - 20 ns
+     - 10 ns
      - asynchronous to ``clk`` and ``rp_clk``
 
 In func the BIST engine is idle and ``scan_en`` and ``test_mode`` are low. The
@@ -584,8 +584,8 @@ The three clocks are timed as asynchronous groups. Every crossing goes through
 ``lff_sync`` (the register-port request and done, the BIST start and the BIST
 done), and the multi-bit values beside them are held stable by their
 handshake. ``trst_n`` has its own reset-crossing entry. Scan shift runs at
-100 MHz on ``clk`` and ``rp_clk``. ``tck`` keeps its 20 ns period in shift, so
-its chain shifts at 50 MHz.
+100 MHz on every scan clock, ``tck`` included, whose chain holds the TAP's
+own flip-flops; outside scan shift ``tck`` runs at 20 ns.
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. SLVT cells are

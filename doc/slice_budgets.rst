@@ -212,3 +212,9 @@ be the same bit, and the top times the slice through its views, so a share
 can be off by the few picoseconds in which a view and the routed slice
 differ. Hold keeps a least input delay of 0 at every port, and the top's hold
 at the slice pins was not part of this derivation.
+
+Both levels were then rebuilt under the new budgets (run top route 9). The
+slice met them with setup +70.0 ps, and the same comparison on the rebuilt
+levels puts the slice's slack within 52 ps of the top's at every port group
+(``sram_raddr``, 4.7%), except ``scan_in`` in func (84 ps), which feeds only
+the scan multiplexers there and has the 10 ns cycle in shift.
