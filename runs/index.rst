@@ -249,6 +249,28 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,675.4 (cells)
+   * - top-route-9
+     - 2d66b27, 10 x 4 bumps, slice budgets from the built trees, one
+       ``make signoff``
+     - lff_top
+     - whole sign-off (SIGNOFF PASS)
+     - +61.3
+     - 0
+     - +7.1
+     - 0 (global route)
+     - 0
+     - 8,720.8 (cells)
+   * - top-route-10
+     - eb69f5e in a scratch checkout, slice 60.48 x 112.59, top 3:1
+     - both
+     - routed, timing sign-off (FAIL on slack and slew); with a 5.4 um
+       band, global route (GRT-0116)
+     - -74.4
+     - -150.7
+     - -12.4
+     - 0; 965 nets on 812 tracks with the wider band
+     - 0 (router)
+     - n/a
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -282,3 +304,5 @@ Records
 * ``top-route-6.rst``: the routed top, its GDS and first whole sign-off
 * ``top-route-7.rst``: crosstalk cures off, slice clocks balanced, the V1 keep-out, and a whole ``make signoff`` that failed only on the drop
 * ``top-route-8.rst``: the denser M7 grid, and the whole ``make signoff`` on a clean checkout that both levels pass
+* ``top-route-9.rst``: the 10 x 4 bumps, the slice budgets derived again, ``tck`` at 100 MHz in shift, and the whole ``make signoff`` that both levels pass
+* ``top-route-10.rst``: a 3:1 outline with a wider, lower slice, tried and set aside
