@@ -31,6 +31,7 @@ The die areas stand as goals in the sign-off configurations of both levels,
 so a run on another outline fails its goals check.
 
 The top's outline moved from 470.016 x 179.28 um to reach a routable strip,
-after the first routed slice. That change to the floorplan of the plan has
-not been through the plan review that the specification asks for changes of
-the architecture.
+after the first routed slice. The review of the floorplan and grid (design
+review, cases U1 to U11) later covered that change, and found the 2.50:1 die
+short of the specification's about 3:1 (case U1, open; a trial of a 3:1
+outline is in ``runs/top-route-10.rst``).
