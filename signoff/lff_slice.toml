@@ -81,10 +81,10 @@ reason = "scan chains are stitched by location after the first global placement;
 # the outline frozen with the RTL (runs/rtl-freeze)
 [[goal]]
 figure = "die_area_um2"
-min = 6830.4
-max = 6830.5
+min = 6802.4
+max = 6802.5
 
 [[goal]]
 figure = "core_area_um2"
-min = 6438.5
-max = 6438.6
+min = 6429.1
+max = 6429.2

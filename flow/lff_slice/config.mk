@@ -16,8 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/fakeregfile_64x64_fast
 export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # floorplan
-export DIE_AREA = 0 0 51.84 131.76
-export CORE_AREA = 1.08 1.08 50.76 130.68
+export DIE_AREA = 0 0 58.32 116.64
+export CORE_AREA = 1.08 1.08 57.24 115.56
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_slice/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54

@@ -35,4 +35,6 @@ foreach bterm [$block getBTerms] {
     lappend north $name
 }
 set_io_pin_constraint -region top:* -pin_names $north
-place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.024 0.084} -force_to_die_boundary
+# the clock stands on an even M5 track, as the other north pins do, so that it keeps a free track on either side
+set clock_x [expr {0.012 + 0.096 * round(($die_width / 2 - 0.012) / 0.096)}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.084} -force_to_die_boundary
