@@ -145,7 +145,7 @@ TOP = $(BUILD)/lff_top
 TOP_CONFIG = $(abspath flow/lff_top/config.mk)
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/lff_top/base
 TOP_FLOW_FILES = flow/lff_top/config.mk flow/lff_top/macros.tcl flow/lff_top/pins.tcl flow/lff_top/pdn.tcl \
-	flow/lff_top/columns.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repair_placed.tcl tools/lff_top_floorplan.tcl
+	flow/lff_top/columns.tcl flow/lff_top/band.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/repair_placed.tcl tools/lff_top_floorplan.tcl
 TOP_SLOW_LIBERTY = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
 
 synth-top: $(TOP)/synth.v
@@ -207,7 +207,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) BUILD_DIR=$(abspath $(BUILD))
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_5_place_dp.odb flow/cts_pre.tcl flow/cts_post.tcl flow/lff_top/cts_post.tcl
 	$(TOP_ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lff_top/route_layers.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/lff_top/route_layers.tcl flow/lff_top/port_buffers.tcl
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/lff_top/via_keepout.tcl

@@ -166,8 +166,8 @@ Bumps and power
 Power enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, in an array centred on the die. The array follows the outline:
 it has as many rows and columns as keep a whole 16 um pad on the die, so the
-die of 482.112 x 192.78 um holds 10 columns and 4 rows, 20 VDD and 20 VSS
-bumps, with the north row 21.39 um inside the north edge. M8 and M9 carry only
+die of 533.952 x 177.66 um holds 11 columns and 4 rows, 22 VDD and 22 VSS
+bumps, with the north row 13.83 um inside the north edge. M8 and M9 carry only
 power and are filled with pairs of 2 um straps every 6.25 um, an eighth of the
 bump pitch, the VSS strap of each pair to the west or south. Each bump is taken
 as a 16 um square pad, which joins every M9 strap of its own net that it
@@ -181,17 +181,18 @@ drop.
    :stub-columns: 1
 
    * - y
-     - 16.056
-     - 66.056
-     - 116.056
-     - 166.056
-     - 216.056
-     - 266.056
-     - 316.056
-     - 366.056
-     - 416.056
-     - 466.056
-   * - 171.39
+     - 16.976
+     - 66.976
+     - 116.976
+     - 166.976
+     - 216.976
+     - 266.976
+     - 316.976
+     - 366.976
+     - 416.976
+     - 466.976
+     - 516.976
+   * - 163.83
      - VSS
      - VDD
      - VSS
@@ -202,7 +203,8 @@ drop.
      - VDD
      - VSS
      - VDD
-   * - 121.39
+     - VSS
+   * - 113.83
      - VDD
      - VSS
      - VDD
@@ -213,7 +215,8 @@ drop.
      - VSS
      - VDD
      - VSS
-   * - 71.39
+     - VDD
+   * - 63.83
      - VSS
      - VDD
      - VSS
@@ -224,7 +227,8 @@ drop.
      - VDD
      - VSS
      - VDD
-   * - 21.39
+     - VSS
+   * - 13.83
      - VDD
      - VSS
      - VDD
@@ -235,6 +239,7 @@ drop.
      - VSS
      - VDD
      - VSS
+     - VDD
 
 The top's sign-off configuration feeds its grid at these bumps, with a point
 on each M9 strap under a bump's pad at the pad's centre row and a third of the

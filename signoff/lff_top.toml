@@ -89,308 +89,338 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 # bumps on a 50 um pitch, each a 16 um pad fed on every M9 strap of its net under it (python3 scripts/bumps.py --toml)
 sources.VDD = [
-  ["M9", 13.306, 16.057],
-  ["M9", 13.306, 21.390],
-  ["M9", 13.306, 26.723],
-  ["M9", 19.556, 16.057],
-  ["M9", 19.556, 21.390],
-  ["M9", 19.556, 26.723],
-  ["M9", 113.306, 16.057],
-  ["M9", 113.306, 21.390],
-  ["M9", 113.306, 26.723],
-  ["M9", 119.556, 16.057],
-  ["M9", 119.556, 21.390],
-  ["M9", 119.556, 26.723],
-  ["M9", 213.306, 16.057],
-  ["M9", 213.306, 21.390],
-  ["M9", 213.306, 26.723],
-  ["M9", 219.556, 16.057],
-  ["M9", 219.556, 21.390],
-  ["M9", 219.556, 26.723],
-  ["M9", 313.306, 16.057],
-  ["M9", 313.306, 21.390],
-  ["M9", 313.306, 26.723],
-  ["M9", 319.556, 16.057],
-  ["M9", 319.556, 21.390],
-  ["M9", 319.556, 26.723],
-  ["M9", 413.306, 16.057],
-  ["M9", 413.306, 21.390],
-  ["M9", 413.306, 26.723],
-  ["M9", 419.556, 16.057],
-  ["M9", 419.556, 21.390],
-  ["M9", 419.556, 26.723],
-  ["M9", 63.306, 66.057],
-  ["M9", 63.306, 71.390],
-  ["M9", 63.306, 76.723],
-  ["M9", 69.556, 66.057],
-  ["M9", 69.556, 71.390],
-  ["M9", 69.556, 76.723],
-  ["M9", 163.306, 66.057],
-  ["M9", 163.306, 71.390],
-  ["M9", 163.306, 76.723],
-  ["M9", 169.556, 66.057],
-  ["M9", 169.556, 71.390],
-  ["M9", 169.556, 76.723],
-  ["M9", 263.306, 66.057],
-  ["M9", 263.306, 71.390],
-  ["M9", 263.306, 76.723],
-  ["M9", 269.556, 66.057],
-  ["M9", 269.556, 71.390],
-  ["M9", 269.556, 76.723],
-  ["M9", 363.306, 66.057],
-  ["M9", 363.306, 71.390],
-  ["M9", 363.306, 76.723],
-  ["M9", 369.556, 66.057],
-  ["M9", 369.556, 71.390],
-  ["M9", 369.556, 76.723],
-  ["M9", 463.306, 66.057],
-  ["M9", 463.306, 71.390],
-  ["M9", 463.306, 76.723],
-  ["M9", 469.556, 66.057],
-  ["M9", 469.556, 71.390],
-  ["M9", 469.556, 76.723],
-  ["M9", 13.306, 116.057],
-  ["M9", 13.306, 121.390],
-  ["M9", 13.306, 126.723],
-  ["M9", 19.556, 116.057],
-  ["M9", 19.556, 121.390],
-  ["M9", 19.556, 126.723],
-  ["M9", 113.306, 116.057],
-  ["M9", 113.306, 121.390],
-  ["M9", 113.306, 126.723],
-  ["M9", 119.556, 116.057],
-  ["M9", 119.556, 121.390],
-  ["M9", 119.556, 126.723],
-  ["M9", 213.306, 116.057],
-  ["M9", 213.306, 121.390],
-  ["M9", 213.306, 126.723],
-  ["M9", 219.556, 116.057],
-  ["M9", 219.556, 121.390],
-  ["M9", 219.556, 126.723],
-  ["M9", 313.306, 116.057],
-  ["M9", 313.306, 121.390],
-  ["M9", 313.306, 126.723],
-  ["M9", 319.556, 116.057],
-  ["M9", 319.556, 121.390],
-  ["M9", 319.556, 126.723],
-  ["M9", 413.306, 116.057],
-  ["M9", 413.306, 121.390],
-  ["M9", 413.306, 126.723],
-  ["M9", 419.556, 116.057],
-  ["M9", 419.556, 121.390],
-  ["M9", 419.556, 126.723],
-  ["M9", 63.306, 166.057],
-  ["M9", 63.306, 171.390],
-  ["M9", 63.306, 176.723],
-  ["M9", 69.556, 166.057],
-  ["M9", 69.556, 171.390],
-  ["M9", 69.556, 176.723],
-  ["M9", 163.306, 166.057],
-  ["M9", 163.306, 171.390],
-  ["M9", 163.306, 176.723],
-  ["M9", 169.556, 166.057],
-  ["M9", 169.556, 171.390],
-  ["M9", 169.556, 176.723],
-  ["M9", 263.306, 166.057],
-  ["M9", 263.306, 171.390],
-  ["M9", 263.306, 176.723],
-  ["M9", 269.556, 166.057],
-  ["M9", 269.556, 171.390],
-  ["M9", 269.556, 176.723],
-  ["M9", 363.306, 166.057],
-  ["M9", 363.306, 171.390],
-  ["M9", 363.306, 176.723],
-  ["M9", 369.556, 166.057],
-  ["M9", 369.556, 171.390],
-  ["M9", 369.556, 176.723],
-  ["M9", 463.306, 166.057],
-  ["M9", 463.306, 171.390],
-  ["M9", 463.306, 176.723],
-  ["M9", 469.556, 166.057],
-  ["M9", 469.556, 171.390],
-  ["M9", 469.556, 176.723],
+  ["M9", 14.226, 8.497],
+  ["M9", 14.226, 13.830],
+  ["M9", 14.226, 19.163],
+  ["M9", 20.476, 8.497],
+  ["M9", 20.476, 13.830],
+  ["M9", 20.476, 19.163],
+  ["M9", 114.226, 8.497],
+  ["M9", 114.226, 13.830],
+  ["M9", 114.226, 19.163],
+  ["M9", 120.476, 8.497],
+  ["M9", 120.476, 13.830],
+  ["M9", 120.476, 19.163],
+  ["M9", 214.226, 8.497],
+  ["M9", 214.226, 13.830],
+  ["M9", 214.226, 19.163],
+  ["M9", 220.476, 8.497],
+  ["M9", 220.476, 13.830],
+  ["M9", 220.476, 19.163],
+  ["M9", 314.226, 8.497],
+  ["M9", 314.226, 13.830],
+  ["M9", 314.226, 19.163],
+  ["M9", 320.476, 8.497],
+  ["M9", 320.476, 13.830],
+  ["M9", 320.476, 19.163],
+  ["M9", 414.226, 8.497],
+  ["M9", 414.226, 13.830],
+  ["M9", 414.226, 19.163],
+  ["M9", 420.476, 8.497],
+  ["M9", 420.476, 13.830],
+  ["M9", 420.476, 19.163],
+  ["M9", 514.226, 8.497],
+  ["M9", 514.226, 13.830],
+  ["M9", 514.226, 19.163],
+  ["M9", 520.476, 8.497],
+  ["M9", 520.476, 13.830],
+  ["M9", 520.476, 19.163],
+  ["M9", 64.226, 58.497],
+  ["M9", 64.226, 63.830],
+  ["M9", 64.226, 69.163],
+  ["M9", 70.476, 58.497],
+  ["M9", 70.476, 63.830],
+  ["M9", 70.476, 69.163],
+  ["M9", 164.226, 58.497],
+  ["M9", 164.226, 63.830],
+  ["M9", 164.226, 69.163],
+  ["M9", 170.476, 58.497],
+  ["M9", 170.476, 63.830],
+  ["M9", 170.476, 69.163],
+  ["M9", 264.226, 58.497],
+  ["M9", 264.226, 63.830],
+  ["M9", 264.226, 69.163],
+  ["M9", 270.476, 58.497],
+  ["M9", 270.476, 63.830],
+  ["M9", 270.476, 69.163],
+  ["M9", 364.226, 58.497],
+  ["M9", 364.226, 63.830],
+  ["M9", 364.226, 69.163],
+  ["M9", 370.476, 58.497],
+  ["M9", 370.476, 63.830],
+  ["M9", 370.476, 69.163],
+  ["M9", 464.226, 58.497],
+  ["M9", 464.226, 63.830],
+  ["M9", 464.226, 69.163],
+  ["M9", 470.476, 58.497],
+  ["M9", 470.476, 63.830],
+  ["M9", 470.476, 69.163],
+  ["M9", 14.226, 108.497],
+  ["M9", 14.226, 113.830],
+  ["M9", 14.226, 119.163],
+  ["M9", 20.476, 108.497],
+  ["M9", 20.476, 113.830],
+  ["M9", 20.476, 119.163],
+  ["M9", 114.226, 108.497],
+  ["M9", 114.226, 113.830],
+  ["M9", 114.226, 119.163],
+  ["M9", 120.476, 108.497],
+  ["M9", 120.476, 113.830],
+  ["M9", 120.476, 119.163],
+  ["M9", 214.226, 108.497],
+  ["M9", 214.226, 113.830],
+  ["M9", 214.226, 119.163],
+  ["M9", 220.476, 108.497],
+  ["M9", 220.476, 113.830],
+  ["M9", 220.476, 119.163],
+  ["M9", 314.226, 108.497],
+  ["M9", 314.226, 113.830],
+  ["M9", 314.226, 119.163],
+  ["M9", 320.476, 108.497],
+  ["M9", 320.476, 113.830],
+  ["M9", 320.476, 119.163],
+  ["M9", 414.226, 108.497],
+  ["M9", 414.226, 113.830],
+  ["M9", 414.226, 119.163],
+  ["M9", 420.476, 108.497],
+  ["M9", 420.476, 113.830],
+  ["M9", 420.476, 119.163],
+  ["M9", 514.226, 108.497],
+  ["M9", 514.226, 113.830],
+  ["M9", 514.226, 119.163],
+  ["M9", 520.476, 108.497],
+  ["M9", 520.476, 113.830],
+  ["M9", 520.476, 119.163],
+  ["M9", 64.226, 158.497],
+  ["M9", 64.226, 163.830],
+  ["M9", 64.226, 169.163],
+  ["M9", 70.476, 158.497],
+  ["M9", 70.476, 163.830],
+  ["M9", 70.476, 169.163],
+  ["M9", 164.226, 158.497],
+  ["M9", 164.226, 163.830],
+  ["M9", 164.226, 169.163],
+  ["M9", 170.476, 158.497],
+  ["M9", 170.476, 163.830],
+  ["M9", 170.476, 169.163],
+  ["M9", 264.226, 158.497],
+  ["M9", 264.226, 163.830],
+  ["M9", 264.226, 169.163],
+  ["M9", 270.476, 158.497],
+  ["M9", 270.476, 163.830],
+  ["M9", 270.476, 169.163],
+  ["M9", 364.226, 158.497],
+  ["M9", 364.226, 163.830],
+  ["M9", 364.226, 169.163],
+  ["M9", 370.476, 158.497],
+  ["M9", 370.476, 163.830],
+  ["M9", 370.476, 169.163],
+  ["M9", 464.226, 158.497],
+  ["M9", 464.226, 163.830],
+  ["M9", 464.226, 169.163],
+  ["M9", 470.476, 158.497],
+  ["M9", 470.476, 163.830],
+  ["M9", 470.476, 169.163],
 ]
 sources.VSS = [
-  ["M9", 60.306, 16.057],
-  ["M9", 60.306, 21.390],
-  ["M9", 60.306, 26.723],
-  ["M9", 66.556, 16.057],
-  ["M9", 66.556, 21.390],
-  ["M9", 66.556, 26.723],
-  ["M9", 72.806, 16.057],
-  ["M9", 72.806, 21.390],
-  ["M9", 72.806, 26.723],
-  ["M9", 160.306, 16.057],
-  ["M9", 160.306, 21.390],
-  ["M9", 160.306, 26.723],
-  ["M9", 166.556, 16.057],
-  ["M9", 166.556, 21.390],
-  ["M9", 166.556, 26.723],
-  ["M9", 172.806, 16.057],
-  ["M9", 172.806, 21.390],
-  ["M9", 172.806, 26.723],
-  ["M9", 260.306, 16.057],
-  ["M9", 260.306, 21.390],
-  ["M9", 260.306, 26.723],
-  ["M9", 266.556, 16.057],
-  ["M9", 266.556, 21.390],
-  ["M9", 266.556, 26.723],
-  ["M9", 272.806, 16.057],
-  ["M9", 272.806, 21.390],
-  ["M9", 272.806, 26.723],
-  ["M9", 360.306, 16.057],
-  ["M9", 360.306, 21.390],
-  ["M9", 360.306, 26.723],
-  ["M9", 366.556, 16.057],
-  ["M9", 366.556, 21.390],
-  ["M9", 366.556, 26.723],
-  ["M9", 372.806, 16.057],
-  ["M9", 372.806, 21.390],
-  ["M9", 372.806, 26.723],
-  ["M9", 460.306, 16.057],
-  ["M9", 460.306, 21.390],
-  ["M9", 460.306, 26.723],
-  ["M9", 466.556, 16.057],
-  ["M9", 466.556, 21.390],
-  ["M9", 466.556, 26.723],
-  ["M9", 472.806, 16.057],
-  ["M9", 472.806, 21.390],
-  ["M9", 472.806, 26.723],
-  ["M9", 10.306, 66.057],
-  ["M9", 10.306, 71.390],
-  ["M9", 10.306, 76.723],
-  ["M9", 16.556, 66.057],
-  ["M9", 16.556, 71.390],
-  ["M9", 16.556, 76.723],
-  ["M9", 22.806, 66.057],
-  ["M9", 22.806, 71.390],
-  ["M9", 22.806, 76.723],
-  ["M9", 110.306, 66.057],
-  ["M9", 110.306, 71.390],
-  ["M9", 110.306, 76.723],
-  ["M9", 116.556, 66.057],
-  ["M9", 116.556, 71.390],
-  ["M9", 116.556, 76.723],
-  ["M9", 122.806, 66.057],
-  ["M9", 122.806, 71.390],
-  ["M9", 122.806, 76.723],
-  ["M9", 210.306, 66.057],
-  ["M9", 210.306, 71.390],
-  ["M9", 210.306, 76.723],
-  ["M9", 216.556, 66.057],
-  ["M9", 216.556, 71.390],
-  ["M9", 216.556, 76.723],
-  ["M9", 222.806, 66.057],
-  ["M9", 222.806, 71.390],
-  ["M9", 222.806, 76.723],
-  ["M9", 310.306, 66.057],
-  ["M9", 310.306, 71.390],
-  ["M9", 310.306, 76.723],
-  ["M9", 316.556, 66.057],
-  ["M9", 316.556, 71.390],
-  ["M9", 316.556, 76.723],
-  ["M9", 322.806, 66.057],
-  ["M9", 322.806, 71.390],
-  ["M9", 322.806, 76.723],
-  ["M9", 410.306, 66.057],
-  ["M9", 410.306, 71.390],
-  ["M9", 410.306, 76.723],
-  ["M9", 416.556, 66.057],
-  ["M9", 416.556, 71.390],
-  ["M9", 416.556, 76.723],
-  ["M9", 422.806, 66.057],
-  ["M9", 422.806, 71.390],
-  ["M9", 422.806, 76.723],
-  ["M9", 60.306, 116.057],
-  ["M9", 60.306, 121.390],
-  ["M9", 60.306, 126.723],
-  ["M9", 66.556, 116.057],
-  ["M9", 66.556, 121.390],
-  ["M9", 66.556, 126.723],
-  ["M9", 72.806, 116.057],
-  ["M9", 72.806, 121.390],
-  ["M9", 72.806, 126.723],
-  ["M9", 160.306, 116.057],
-  ["M9", 160.306, 121.390],
-  ["M9", 160.306, 126.723],
-  ["M9", 166.556, 116.057],
-  ["M9", 166.556, 121.390],
-  ["M9", 166.556, 126.723],
-  ["M9", 172.806, 116.057],
-  ["M9", 172.806, 121.390],
-  ["M9", 172.806, 126.723],
-  ["M9", 260.306, 116.057],
-  ["M9", 260.306, 121.390],
-  ["M9", 260.306, 126.723],
-  ["M9", 266.556, 116.057],
-  ["M9", 266.556, 121.390],
-  ["M9", 266.556, 126.723],
-  ["M9", 272.806, 116.057],
-  ["M9", 272.806, 121.390],
-  ["M9", 272.806, 126.723],
-  ["M9", 360.306, 116.057],
-  ["M9", 360.306, 121.390],
-  ["M9", 360.306, 126.723],
-  ["M9", 366.556, 116.057],
-  ["M9", 366.556, 121.390],
-  ["M9", 366.556, 126.723],
-  ["M9", 372.806, 116.057],
-  ["M9", 372.806, 121.390],
-  ["M9", 372.806, 126.723],
-  ["M9", 460.306, 116.057],
-  ["M9", 460.306, 121.390],
-  ["M9", 460.306, 126.723],
-  ["M9", 466.556, 116.057],
-  ["M9", 466.556, 121.390],
-  ["M9", 466.556, 126.723],
-  ["M9", 472.806, 116.057],
-  ["M9", 472.806, 121.390],
-  ["M9", 472.806, 126.723],
-  ["M9", 10.306, 166.057],
-  ["M9", 10.306, 171.390],
-  ["M9", 10.306, 176.723],
-  ["M9", 16.556, 166.057],
-  ["M9", 16.556, 171.390],
-  ["M9", 16.556, 176.723],
-  ["M9", 22.806, 166.057],
-  ["M9", 22.806, 171.390],
-  ["M9", 22.806, 176.723],
-  ["M9", 110.306, 166.057],
-  ["M9", 110.306, 171.390],
-  ["M9", 110.306, 176.723],
-  ["M9", 116.556, 166.057],
-  ["M9", 116.556, 171.390],
-  ["M9", 116.556, 176.723],
-  ["M9", 122.806, 166.057],
-  ["M9", 122.806, 171.390],
-  ["M9", 122.806, 176.723],
-  ["M9", 210.306, 166.057],
-  ["M9", 210.306, 171.390],
-  ["M9", 210.306, 176.723],
-  ["M9", 216.556, 166.057],
-  ["M9", 216.556, 171.390],
-  ["M9", 216.556, 176.723],
-  ["M9", 222.806, 166.057],
-  ["M9", 222.806, 171.390],
-  ["M9", 222.806, 176.723],
-  ["M9", 310.306, 166.057],
-  ["M9", 310.306, 171.390],
-  ["M9", 310.306, 176.723],
-  ["M9", 316.556, 166.057],
-  ["M9", 316.556, 171.390],
-  ["M9", 316.556, 176.723],
-  ["M9", 322.806, 166.057],
-  ["M9", 322.806, 171.390],
-  ["M9", 322.806, 176.723],
-  ["M9", 410.306, 166.057],
-  ["M9", 410.306, 171.390],
-  ["M9", 410.306, 176.723],
-  ["M9", 416.556, 166.057],
-  ["M9", 416.556, 171.390],
-  ["M9", 416.556, 176.723],
-  ["M9", 422.806, 166.057],
-  ["M9", 422.806, 171.390],
-  ["M9", 422.806, 176.723],
+  ["M9", 61.226, 8.497],
+  ["M9", 61.226, 13.830],
+  ["M9", 61.226, 19.163],
+  ["M9", 67.476, 8.497],
+  ["M9", 67.476, 13.830],
+  ["M9", 67.476, 19.163],
+  ["M9", 73.726, 8.497],
+  ["M9", 73.726, 13.830],
+  ["M9", 73.726, 19.163],
+  ["M9", 161.226, 8.497],
+  ["M9", 161.226, 13.830],
+  ["M9", 161.226, 19.163],
+  ["M9", 167.476, 8.497],
+  ["M9", 167.476, 13.830],
+  ["M9", 167.476, 19.163],
+  ["M9", 173.726, 8.497],
+  ["M9", 173.726, 13.830],
+  ["M9", 173.726, 19.163],
+  ["M9", 261.226, 8.497],
+  ["M9", 261.226, 13.830],
+  ["M9", 261.226, 19.163],
+  ["M9", 267.476, 8.497],
+  ["M9", 267.476, 13.830],
+  ["M9", 267.476, 19.163],
+  ["M9", 273.726, 8.497],
+  ["M9", 273.726, 13.830],
+  ["M9", 273.726, 19.163],
+  ["M9", 361.226, 8.497],
+  ["M9", 361.226, 13.830],
+  ["M9", 361.226, 19.163],
+  ["M9", 367.476, 8.497],
+  ["M9", 367.476, 13.830],
+  ["M9", 367.476, 19.163],
+  ["M9", 373.726, 8.497],
+  ["M9", 373.726, 13.830],
+  ["M9", 373.726, 19.163],
+  ["M9", 461.226, 8.497],
+  ["M9", 461.226, 13.830],
+  ["M9", 461.226, 19.163],
+  ["M9", 467.476, 8.497],
+  ["M9", 467.476, 13.830],
+  ["M9", 467.476, 19.163],
+  ["M9", 473.726, 8.497],
+  ["M9", 473.726, 13.830],
+  ["M9", 473.726, 19.163],
+  ["M9", 11.226, 58.497],
+  ["M9", 11.226, 63.830],
+  ["M9", 11.226, 69.163],
+  ["M9", 17.476, 58.497],
+  ["M9", 17.476, 63.830],
+  ["M9", 17.476, 69.163],
+  ["M9", 23.726, 58.497],
+  ["M9", 23.726, 63.830],
+  ["M9", 23.726, 69.163],
+  ["M9", 111.226, 58.497],
+  ["M9", 111.226, 63.830],
+  ["M9", 111.226, 69.163],
+  ["M9", 117.476, 58.497],
+  ["M9", 117.476, 63.830],
+  ["M9", 117.476, 69.163],
+  ["M9", 123.726, 58.497],
+  ["M9", 123.726, 63.830],
+  ["M9", 123.726, 69.163],
+  ["M9", 211.226, 58.497],
+  ["M9", 211.226, 63.830],
+  ["M9", 211.226, 69.163],
+  ["M9", 217.476, 58.497],
+  ["M9", 217.476, 63.830],
+  ["M9", 217.476, 69.163],
+  ["M9", 223.726, 58.497],
+  ["M9", 223.726, 63.830],
+  ["M9", 223.726, 69.163],
+  ["M9", 311.226, 58.497],
+  ["M9", 311.226, 63.830],
+  ["M9", 311.226, 69.163],
+  ["M9", 317.476, 58.497],
+  ["M9", 317.476, 63.830],
+  ["M9", 317.476, 69.163],
+  ["M9", 323.726, 58.497],
+  ["M9", 323.726, 63.830],
+  ["M9", 323.726, 69.163],
+  ["M9", 411.226, 58.497],
+  ["M9", 411.226, 63.830],
+  ["M9", 411.226, 69.163],
+  ["M9", 417.476, 58.497],
+  ["M9", 417.476, 63.830],
+  ["M9", 417.476, 69.163],
+  ["M9", 423.726, 58.497],
+  ["M9", 423.726, 63.830],
+  ["M9", 423.726, 69.163],
+  ["M9", 511.226, 58.497],
+  ["M9", 511.226, 63.830],
+  ["M9", 511.226, 69.163],
+  ["M9", 517.476, 58.497],
+  ["M9", 517.476, 63.830],
+  ["M9", 517.476, 69.163],
+  ["M9", 523.726, 58.497],
+  ["M9", 523.726, 63.830],
+  ["M9", 523.726, 69.163],
+  ["M9", 61.226, 108.497],
+  ["M9", 61.226, 113.830],
+  ["M9", 61.226, 119.163],
+  ["M9", 67.476, 108.497],
+  ["M9", 67.476, 113.830],
+  ["M9", 67.476, 119.163],
+  ["M9", 73.726, 108.497],
+  ["M9", 73.726, 113.830],
+  ["M9", 73.726, 119.163],
+  ["M9", 161.226, 108.497],
+  ["M9", 161.226, 113.830],
+  ["M9", 161.226, 119.163],
+  ["M9", 167.476, 108.497],
+  ["M9", 167.476, 113.830],
+  ["M9", 167.476, 119.163],
+  ["M9", 173.726, 108.497],
+  ["M9", 173.726, 113.830],
+  ["M9", 173.726, 119.163],
+  ["M9", 261.226, 108.497],
+  ["M9", 261.226, 113.830],
+  ["M9", 261.226, 119.163],
+  ["M9", 267.476, 108.497],
+  ["M9", 267.476, 113.830],
+  ["M9", 267.476, 119.163],
+  ["M9", 273.726, 108.497],
+  ["M9", 273.726, 113.830],
+  ["M9", 273.726, 119.163],
+  ["M9", 361.226, 108.497],
+  ["M9", 361.226, 113.830],
+  ["M9", 361.226, 119.163],
+  ["M9", 367.476, 108.497],
+  ["M9", 367.476, 113.830],
+  ["M9", 367.476, 119.163],
+  ["M9", 373.726, 108.497],
+  ["M9", 373.726, 113.830],
+  ["M9", 373.726, 119.163],
+  ["M9", 461.226, 108.497],
+  ["M9", 461.226, 113.830],
+  ["M9", 461.226, 119.163],
+  ["M9", 467.476, 108.497],
+  ["M9", 467.476, 113.830],
+  ["M9", 467.476, 119.163],
+  ["M9", 473.726, 108.497],
+  ["M9", 473.726, 113.830],
+  ["M9", 473.726, 119.163],
+  ["M9", 11.226, 158.497],
+  ["M9", 11.226, 163.830],
+  ["M9", 11.226, 169.163],
+  ["M9", 17.476, 158.497],
+  ["M9", 17.476, 163.830],
+  ["M9", 17.476, 169.163],
+  ["M9", 23.726, 158.497],
+  ["M9", 23.726, 163.830],
+  ["M9", 23.726, 169.163],
+  ["M9", 111.226, 158.497],
+  ["M9", 111.226, 163.830],
+  ["M9", 111.226, 169.163],
+  ["M9", 117.476, 158.497],
+  ["M9", 117.476, 163.830],
+  ["M9", 117.476, 169.163],
+  ["M9", 123.726, 158.497],
+  ["M9", 123.726, 163.830],
+  ["M9", 123.726, 169.163],
+  ["M9", 211.226, 158.497],
+  ["M9", 211.226, 163.830],
+  ["M9", 211.226, 169.163],
+  ["M9", 217.476, 158.497],
+  ["M9", 217.476, 163.830],
+  ["M9", 217.476, 169.163],
+  ["M9", 223.726, 158.497],
+  ["M9", 223.726, 163.830],
+  ["M9", 223.726, 169.163],
+  ["M9", 311.226, 158.497],
+  ["M9", 311.226, 163.830],
+  ["M9", 311.226, 169.163],
+  ["M9", 317.476, 158.497],
+  ["M9", 317.476, 163.830],
+  ["M9", 317.476, 169.163],
+  ["M9", 323.726, 158.497],
+  ["M9", 323.726, 163.830],
+  ["M9", 323.726, 169.163],
+  ["M9", 411.226, 158.497],
+  ["M9", 411.226, 163.830],
+  ["M9", 411.226, 169.163],
+  ["M9", 417.476, 158.497],
+  ["M9", 417.476, 163.830],
+  ["M9", 417.476, 169.163],
+  ["M9", 423.726, 158.497],
+  ["M9", 423.726, 163.830],
+  ["M9", 423.726, 169.163],
+  ["M9", 511.226, 158.497],
+  ["M9", 511.226, 163.830],
+  ["M9", 511.226, 169.163],
+  ["M9", 517.476, 158.497],
+  ["M9", 517.476, 163.830],
+  ["M9", 517.476, 169.163],
+  ["M9", 523.726, 158.497],
+  ["M9", 523.726, 163.830],
+  ["M9", 523.726, 169.163],
 ]
 
 # clock-domain crossings of the top
@@ -431,5 +461,5 @@ reason = "scan chains are stitched by location after the first global placement;
 # the outline frozen with the RTL (runs/rtl-freeze)
 [[goal]]
 figure = "die_area_um2"
-min = 92941.5
-max = 92941.6
+min = 94861.9
+max = 94862.0

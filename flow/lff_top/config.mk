@@ -16,8 +16,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BUILD_DIR)/lff_slice/lff_slice.fa
 export GDS_ALLOW_EMPTY = fakeregfile_64x64
 
 # floorplan
-export DIE_AREA = 0 0 482.112 192.78
-export CORE_AREA = 3.456 2.16 478.656 190.62
+export DIE_AREA = 0 0 533.952 177.66
+export CORE_AREA = 3.456 2.16 530.496 175.50
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/lff_top/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.45
 export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lff_top/band.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lff_top/columns.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_placed.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -47,10 +48,16 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/lff_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_top.sdc
 export HOLD_SLACK_MARGIN = 15
+# the hold repair takes from setup what the setup margin leaves, and on the result-control inputs the
+# flow's setup slack came out up to 15 ps better than sign-off's; 20 ps in hand left sign-off 19.7 ps
+# (run top-route-11)
+export SETUP_SLACK_MARGIN = 40
 
 # global route, with the capacity kept back on each layer set by layer; placement still estimates its
 # routes with the platform's even quarter
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/route_layers.tcl
+# ports that the repairs left without a buffer get one again
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/port_buffers.tcl
 
 # detailed route, with signal V1 cuts kept off the corners of the grid's V1 cuts
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/lff_top/via_keepout.tcl

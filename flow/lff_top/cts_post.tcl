@@ -31,4 +31,57 @@ foreach pin $slice_pins {
 puts "cts: $count delay buffers in front of slice clk pins"
 detailed_placement
 
+# the operand outputs are opened to the hold repair between their band buffer and the port; the
+# net on the slice side stays closed, so the band buffer itself cannot be removed
+set block [ord::get_db_block]
+set band_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[string match {opnd_data*} [$bterm getName]]} {
+        set net [$bterm getNet]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
+        }
+        lappend band_outputs $bterm
+    }
+}
+
 source $::env(PROJECT_DIR)/flow/cts_post.tcl
+
+# what the repair put there stands in the fence of the band buffer behind it and is legalized into the
+# band; the nets are then closed again, since later repairs would place their cells outside the fence
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "band: net [$net getName] has no driver"
+}
+
+set adopted 0
+foreach bterm $band_outputs {
+    set net [$bterm getNet]
+    set chain {}
+    while 1 {
+        $net setDoNotTouch 1
+        set inst [output_driver $net]
+        if {![string match {BUF*} [[$inst getMaster] getName]] || [llength $chain] > 8} {
+            error "band: [$bterm getName] is driven through [$inst getName], not through its band buffer"
+        }
+        $inst setDoNotTouch 1
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+        if {[[[output_driver $net] getMaster] isBlock]} break
+    }
+    set group [[lindex $chain end] getGroup]
+    foreach buffer [lrange $chain 0 end-1] {
+        if {[$buffer getGroup] eq "NULL"} {
+            $group addInst $buffer
+        }
+        incr adopted
+    }
+}
+utl::info FLW 714 "band: $adopted hold buffers on [llength $band_outputs] operand outputs, all in the band"
+detailed_placement
+check_placement -verbose
