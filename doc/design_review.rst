@@ -10,7 +10,9 @@ taller north strip, the scaled SRAM views and the register-port timing) found
 the cases of the third table, some of which are still open. A review of the
 floorplan and grid as built (the taller strip, the wider channels, the top's
 grid without M2 rails, the denser M7 straps and the bump array) found the
-cases of the last table.
+cases of the fourth table. A review of the 3:1 outline (the wider, lower
+slice, the 11 x 4 bumps and the fenced band under the slices) found the cases
+of the last table.
 
 Tests are named by the testbench's runs (``+test=NAME``). Assertions named
 below are active in every run.
@@ -329,12 +331,13 @@ Review of the floorplan and grid
        spare: one more strip row gives 2.497. A slice of the same core area
        drawn at 60.48 x 112.59 would give a top of 551.232 x 173.61, 3.18:1,
        with the same strip and channels.
-     - Open. A trial of that outline (run top route 10) routed the slice
-       with setup +69.6 ps, but the top missed setup by 74.4 ps and the slew
-       limit on nets that cross from one channel to the next under a slice,
-       where only the 2.7 um band is free. The top needs its control-port
-       logic kept out of that band first.
-     - ``make floorplan-check-top``, a whole sign-off on a new outline
+     - Fixed. A trial of that outline (run top route 10) routed the slice,
+       but the top missed setup and slew on nets that crossed from one
+       channel to the next under a slice, in the 2.7 um band. The slice is
+       now 58.32 x 116.64 (core 56.16 x 114.48, 47.8% at start), the band
+       under each slice is a fence that holds only its data-port buffers,
+       and the die is 533.952 x 177.66, 3.01:1 (floorplan, section Top).
+     - ``make floorplan-check-top``, the whole sign-off of run top route 11
    * - U2
      - major
      - The 9 x 3 bump array counted whole pitches on the die and left its
@@ -406,9 +409,9 @@ Review of the floorplan and grid
    * - U10
      - minor
      - The slice's north edge had no stated pin count or pitch.
-     - It holds 510 pins two M5 tracks apart, 98% of its places at that
-       spacing (floorplan, section Pins). It routes, but leaves no room for
-       more north pins without a third layer or a wider slice.
+     - It held 510 pins two M5 tracks apart, 98% of its places at that
+       spacing (floorplan, section Pins), and routed. The wider slice of the
+       3:1 outline has 87% of its places in use.
      - floorplan check, routing of the slice
    * - U11
      - minor
@@ -418,3 +421,78 @@ Review of the floorplan and grid
      - The plan gives the built figures beside the estimates, and the stale
        sentences were removed.
      - none (documents)
+
+Review of the 3:1 outline
+-------------------------
+
+The cases below were worked on the first build of the outline in run top
+route 11, with timing from the flow's final database and parasitics at SS
+and FF. Each was settled before that run's final build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - How it was settled
+     - Covered by
+   * - V1
+     - critical
+     - The band buffers and both of their nets were closed to every repair,
+       so no hold buffer could pad an operand output. Against the register
+       that the flow's constraints take as the port reference, hold missed
+       by 8.9 ps at FF on 127 ``opnd_data`` ports of slices 4 and 5, whose
+       ``clk`` pins the top's tree reaches first. On the 2.50:1 outline the
+       repair had padded 516 of the 1,024 ports.
+     - Fixed. The hold repair of the clock-tree stage may pad an operand
+       output between its band buffer and the port. What it adds stays in
+       the band's fence, and the nets are closed again afterwards
+       (``flow/lff_top/cts_post.tcl``). Sign-off had passed the first build
+       with +22.7 ps, because its reference register differs.
+     - sign-off hold of the top at FF
+   * - V2
+     - major
+     - Setup missed by 15.2 ps at SS in sign-off from ``res_dst_fields[0]``
+       to ``u_write_control.bus_stage[0].fields_e0_q[0]``, through 11 hold
+       buffers. The register's clock comes 36 ps after the port reference
+       at FF but 69 ps before it at SS, so the FF hold repair took what SS
+       setup needed, and the flow's own setup slack there read about 15 ps
+       better than sign-off's.
+     - Fixed. The top's repairs keep 20 ps of setup in hand
+       (``SETUP_SLACK_MARGIN``), which caps what hold repair may take.
+     - sign-off setup of the top at SS
+   * - V3
+     - minor
+     - The documents cited a run record of the outline that did not exist.
+     - ``runs/top-route-11.rst`` records the run.
+     - none (documents)
+   * - V4
+     - minor
+     - The README, case U1, the strip's crossing count and the number of
+       bump feed points still described the 2.50:1 outline.
+     - Updated from the run.
+     - none (documents)
+   * - V5
+     - minor
+     - The floorplan document said that every width is a multiple of
+       1.728 um, which 58.32 is not, so the top's M7 tracks cross the slices
+       at four offsets. Every slice still meets 13 M7 straps of each net and
+       702 M6-M7 vias.
+     - The document states the 0.432 um rule that the slice keeps (site and
+       M5 pitch) and the four M7 offsets.
+     - none (documents)
+   * - V6
+     - minor
+     - The band script's comment spoke of a hard blockage, but the script
+       makes an exclusive fence.
+     - Comment corrected.
+     - none
+   * - V7
+     - minor
+     - On the wider slice ``clk`` stood at x = 29.148, on an odd M5 track
+       between two north pins one track away on either side, where every
+       other north pin has a free track to each neighbour.
+     - ``clk`` stands on the nearest even M5 track (x = 29.196).
+     - floorplan check and routing of the slice

@@ -9,10 +9,14 @@ operand path fill the south next to the result and operand pins. The numbers
 below come from the synthesis of both levels at ``BYPASS_DEPTH`` 4 and set
 the outlines in ``flow/lff_slice/config.mk`` and ``flow/lff_top/config.mk``.
 
-All sizes are in um. Widths are multiples of 1.728 um, the least common
-multiple of the 0.054 um site, the 0.048 um M5 pitch and the 0.064 um M7 pitch,
-so that every slice lands on the same sites and tracks. Heights are multiples
-of the 0.27 um row.
+All sizes are in um. Widths are multiples of 0.432 um, the least common
+multiple of the 0.054 um site and the 0.048 um M5 pitch, so that every slice
+lands on the same sites and on the same M5 tracks, which carry the pins of
+both levels. The channels and margins are also multiples of 1.728 um, which
+takes in the 0.064 um M7 pitch, but the slice is not (58.32 = 33.75 x 1.728),
+so the top's M7 tracks and straps cross the eight slices at four offsets.
+Every slice still meets 13 M7 straps of each net. Heights are multiples of
+the 0.27 um row.
 
 Slice
 -----
@@ -26,36 +30,37 @@ Slice
    * - synthesized cells
      - 10,243 cells, 1,152 registers
    * - cells as placed (scan flip-flops, port buffers, placement sizing)
-     - 1,637.9 um\ :sup:`2`
+     - 1,624.3 um\ :sup:`2`
    * - taps and end caps
-     - 44.6 um\ :sup:`2`
+     - 43.5 um\ :sup:`2`
    * - SRAMs
      - 6 x 8.36 x 28.0 = 1,404.5 um\ :sup:`2`
    * - core at 48%
-     - (1,637.9 + 44.6 + 1,404.5) / 0.48 = 6,431 um\ :sup:`2`
+     - (1,624.3 + 43.5 + 1,404.5) / 0.48 = 6,401 um\ :sup:`2`
    * - core
-     - 49.68 x 129.60 = 6,438.5 um\ :sup:`2`, 47.9%
+     - 56.16 x 114.48 = 6,429.2 um\ :sup:`2`, 47.8%
    * - die
-     - 51.84 x 131.76, a core margin of 1.08 (4 rows, 20 sites)
+     - 58.32 x 116.64, a core margin of 1.08 (4 rows, 20 sites)
 
 The 48% is counted on the netlist that placement starts from, scan flip-flops
 and port buffers included. The scan swap alone adds 84 um\ :sup:`2` (1,152
 flip-flops at 0.073 um\ :sup:`2` each), so a core sized on the synthesized
 netlist would start about 3 points over its target. The outline was first
 sized at depth 3 and made 4.32 um taller for depth 4, where the old outline
-started at 49.6%.
+started at 49.6%. It was then redrawn wider and lower at about the same core
+area (from 49.68 x 129.60), so that the die comes to 3:1 (section Top).
 
 The starting utilization is held within 1.5 points of 48%. One point of this
 core is 64 um\ :sup:`2`, so the margin lets the cells and taps of the frozen
-outline (1,683 um\ :sup:`2`) move by about 6% with later synthesis and
+outline (1,668 um\ :sup:`2`) move by about 6% with later synthesis and
 placement settings, while a core sized on the synthesized netlist, 3 points
 off, fails. The final utilization, after the clock tree and routing, is
 reported on the same core and has no limit of its own.
 
-The width follows from the SRAM rows and from the die's aspect. Three SRAMs
-and one pin channel take 1.08 + 3 x 8.36 + 6.48 = 32.64 of the width, which
-leaves 18.1 for the logic east of the SRAMs. The height then follows from the
-utilization.
+The width follows from the die's aspect, and the height then from the
+utilization. Three SRAMs and one pin channel take 1.08 + 3 x 8.36 + 6.48 =
+32.64 of the width, which leaves 24.6 for the logic east of the SRAMs, and the
+two SRAM rows take 59.2 of the 114.48 core height from the north edge.
 
 SRAMs
 ~~~~~
@@ -76,11 +81,9 @@ its ``res_valid`` bit and its ``res_data`` byte, then operand lanes 8 to 15,
 each in lane order from west to east. They stand five M5 tracks apart
 (0.24), over 43.7 in the middle of the edge, so that the top's ports can stand
 straight below them. Every other port is on the north edge on M5, with ``clk``
-in the middle. That edge holds 510 pins two M5 tracks apart (0.096), from
-0.78 to 50.99, which is 98% of the places that the edge has at that spacing.
-It routed without violation in run top route 8, but it leaves no room for
-more north pins at that spacing, and a new one needs a third track layer
-(M3) or a wider slice.
+in the middle. That edge holds 510 pins, nearly all two M5 tracks apart
+(0.096), from 1.07 to 57.52, which is 87% of the places that span has at that
+spacing (run top route 11).
 
 Top
 ---
@@ -96,15 +99,15 @@ Top
    * - channel between slices
      - 8.64 (5 x 1.728)
    * - die width
-     - 3.456 + 8 x 51.84 + 7 x 8.64 + 3.456 = 482.112
+     - 3.456 + 8 x 58.32 + 7 x 8.64 + 3.456 = 533.952
    * - band under the slices
      - 2.7
    * - north strip
      - 54.0 (200 rows)
    * - die height
-     - 2.16 + 2.7 + 131.76 + 54.0 + 2.16 = 192.78
+     - 2.16 + 2.7 + 116.64 + 54.0 + 2.16 = 177.66
    * - aspect
-     - 482.112 / 192.78 = 2.50
+     - 533.952 / 177.66 = 3.01
 
 The strip's height is set by its east-west wiring, not by its cells. Only M2,
 M4 and M6 run east-west in the strip, since the slices block M2 to M6 over
@@ -113,23 +116,23 @@ their area, M7 is vertical and M8 and M9 carry only power. At pitches of
 keeps back a quarter of M2, 0.15 of M4 and 0.10 of M6
 (``flow/lff_top/route_layers.tcl``), and with the M6 straps' share taken off
 about 50 tracks per um are left, so 54.0 offers about 2,700. In the middle of
-the strip the pin spans of up to about 2,200 nets cross a vertical line, the
-least that routing needs there, so the strip is about 80% full at its busiest
-before any detour. At 40.5 with the committed grid it offered about 1,700
-tracks, and global routing overflowed by 146,958.
+the strip the pin spans of up to about 2,300 nets cross a vertical line, the
+least that routing needs there, so the strip is about 84% full at its busiest
+before any detour (2,277 nets at x = 384 in build A of run top route 11).
+At 40.5 with the committed grid it offered about 1,700 tracks, and global
+routing overflowed by 146,958.
 
-The strip is as tall as the die's aspect allows. The floorplan check holds
-the aspect to at least 2.5, and the channels are the widest multiple of 1.728
-below the specification's 10, so that the die is as wide as the slices and
-channels allow. At 2.50 the die sits at the bound with nothing to spare, and
-2.50 is short of the specification's "about 3:1". A slice of the same core
-area drawn wider and lower (a die of 60.48 x 112.59, core 58.32 x 110.43)
-would give a top of 551.232 x 173.61, 3.18:1, with the same strip and
-channels. A trial of that outline routed the slice but not yet the top,
-whose nets between neighbouring channels then crossed under the slices in the
-band (run record top route 10, design review, case U1).
+The aspect comes from the slice's shape. The strip's height is fixed by its
+wiring and the channels are the widest multiple of 1.728 below the
+specification's 10, so the die's width and height follow the slice's. The
+slice was first drawn 51.84 x 131.76, which gave a die of 482.112 x 192.78,
+2.50:1, short of the specification's about 3:1. At 58.32 x 116.64, with the
+same core area within 0.2%, the die is 3.01:1 with the same strip and
+channels, and the floorplan check holds the aspect between 2.5 and 3.5 (run
+records top route 10 and 11, design review, case U1).
 
-The strip holds 9,035 um\ :sup:`2` of placed cells, 35% of its area, and global placement
+The strip held 9,035 um\ :sup:`2` of placed cells, 35% of its area, on the
+2.50:1 outline (run top route 9), and global placement
 runs at a density of 0.45 so that the compare logic is not packed into the
 few bins that the routes then cannot serve.
 
@@ -149,6 +152,21 @@ buffers of the 1,408 south data ports straight below their slice pins.
 Without it the buffers were legalized into the strip, and a 2 um connection
 became a 250 um detour.
 
+Nothing else may stand in the band under a slice. ``flow/lff_top/band.tcl``
+inserts each data port's buffer before global placement, places it on the
+site nearest below its slice pin, in the band's eight rows in turn, and fixes
+it. Each slice's band is then an exclusive fence that holds only its own 176
+buffers, so placement, the repairs and the clock tree put every other cell in
+the channels or the strip. Where the band was open (run top route 10), the
+placer put buffers of control nets under a slice between two channels, and
+routing then had to take those nets up one channel, across the strip and
+down the next. The repairs leave the buffers and their nets alone, with one
+exception: the hold repair of the clock-tree stage may pad an operand output
+between its buffer and the port, because the top clocks the slices ahead of
+its own port registers (slices 4 and 5 the most). What it adds there joins the
+fence and is legalized into the band, and the nets are then closed to the
+later repairs (``flow/lff_top/cts_post.tcl``).
+
 About 90 control nets leave each channel at its north end and turn into the
 strip's lowest rows. A soft placement blockage over each channel mouth,
 10.8 high (40 rows) from the first row above the slices and reaching 12.96 (a
@@ -165,12 +183,13 @@ into the channels and the band, which left the worst path 532 ps short. At
 global routing overflowed as above. The run records top route 1 to 5 give the
 steps to 54.0.
 
-The bumps stand 50 apart in 10 columns and 4 rows, centred on the die (columns
-from x = 16.056, rows from y = 21.39), VDD and VSS alternating along every row
+The bumps stand 50 apart in 11 columns and 4 rows, centred on the die (columns
+from x = 16.976, rows from y = 13.83), VDD and VSS alternating along every row
 and column. That is as many as keep a whole 16 pad on the die, and it puts the
-north row 21.39 inside the north edge, where the strip's drop was worst. Runs
+north row 13.83 inside the north edge, where the strip's drop was worst. Runs
 up to top route 8 had 9 columns and 3 rows (27 bumps, the north row 46.39
-inside the edge), counted as whole pitches on the die.
+inside the edge), counted as whole pitches on the die, and runs top route 9
+and 10 had 10 columns and 4 rows on the 2.50:1 die.
 
 Register placement
 ~~~~~~~~~~~~~~~~~~
@@ -191,8 +210,8 @@ register that lies outside the strip over its slice to the x of the slice
 pin that it drives, or to the nearest x over the slice where it drives no
 pin, and leaves it in its row. The inverter between the register and the pin
 goes with it, and the buffers on that path are removed, so that the repair
-buffers the longer input side. In the 54.0 strip this moves 351 of the 3,176
-column cells, most of them for slices 0, 1, 2 and 6.
+buffers the longer input side. In run top route 11 this moved 723 of the
+3,176 column cells, most of them for slices 0, 2 and 7.
 
 Setup is then repaired in the placement stage (``flow/repair_placed.tcl``,
 after the repair of slew and load), and detailed placement legalizes what
@@ -314,9 +333,10 @@ global route, so the straps cost no overflow.
 In that grid each bump's pad covered three M9 straps of VDD and two of VSS,
 so VSS, the rail with the larger drop, was fed at 26 strap points and VDD at
 42. The M8 and M9 pairs were then moved 3.25 so that a VSS pad covers three
-VSS straps and a VDD pad two VDD straps, and with the 10 x 4 array VSS is
+VSS straps and a VDD pad two VDD straps, and with the 10 x 4 array VSS was
 fed at 60 strap points and VDD at 40. The routed top of run top route 9 then
-dropped 1.11% on VSS and 1.30% on VDD in sign-off.
+dropped 1.11% on VSS and 1.30% on VDD in sign-off. The 11 x 4 array of the
+3:1 die feeds VSS at 66 strap points and VDD at 44.
 
 The slice's M5 pitch was halved to 2.16 after the first routed slice. The pin
 channels between the SRAM columns hold the SRAMs' clock buffers and the hold

@@ -643,7 +643,7 @@ built outline is in the floorplan document.
      - the same
    * - slice core at 48% utilization
      - (2,400 + 1,404) / 0.48 = 7,926 um\ :sup:`2`, about 56 um x 142 um
-     - 49.68 um x 129.60 um at 47.9%, die 51.84 um x 131.76 um
+     - 56.16 um x 114.48 um at 47.8%, die 58.32 um x 116.64 um
    * - channels
      - 6 um
      - 8.64 um
@@ -652,18 +652,19 @@ built outline is in the floorplan document.
      - 54.0 um, set by its east-west wiring for about 41,900 cells
    * - die width
      - 8 x 56 + 7 x 6 = 490 um, about 500 um with the pin margins
-     - 482.112 um
+     - 533.952 um
    * - die height
      - 142 um of slice + 30 um of strip, about 175 um with the margins
-     - 192.78 um
+     - 177.66 um
    * - aspect ratio
      - 500 / 175 = 2.9
-     - 2.50, short of the specification's about 3:1 (design review, case U1)
+     - 3.01
 
 The slice's 48% starting utilization counts cells, taps and macros over the
 core and fixes the outline at RTL freeze. The six SRAMs take 25 um of the
 slice's 56 um width in each row and 56 um of its 142 um height, which leaves
-the southern 86 um to the files and the operand path.
+the southern 86 um to the files and the operand path. In the built core of
+56.16 um x 114.48 um they take 59 um of the height, which leaves 55 um.
 
 A count of the planned function gives about 15,000 cells a slice and 30,000 to
 35,000 for the top (the per-field tag compares dominate), against the
@@ -682,7 +683,7 @@ own 56 um stretch. At two tracks a pin on M5 (48 nm pitch) the stretch offers
 M7 at two tracks a pin, a 6 um channel offers 62 + 46 = 108 slots, 756 in all,
 so the channels are 83% full. If the pins or their escape to M7 do not route,
 the channels are widened towards their 10 um limit (1,274 slots, 49%). As
-built, each slice's 182 south pins span 43.7 um of its 51.84 um stretch, and
+built, each slice's 182 south pins span 43.7 um of its 58.32 um stretch, and
 the 8.64 um channels offer 90 M5 and 44 M7 places each, since two M7 strap
 pairs cross every channel. They hold 88 to 95 control pins each (floorplan
 document, section Top). The
@@ -747,7 +748,7 @@ Power grid
 
 Supply enters at bumps on a 50 um pitch, VDD and VSS alternating along every
 row and column, across the whole outline. The bump plan is drawn from the final
-outline: the built die of 482.112 um x 192.78 um holds 10 x 4 bumps, as many
+outline: the built die of 533.952 um x 177.66 um holds 11 x 4 bumps, as many
 as keep a whole 16 um pad on the die. M9 and M8
 form a mesh under the bumps, and M7 straps bring it down onto the slices' M6
 supply pins and onto the top's own grid. Each slice has its own grid from M6

@@ -55,14 +55,15 @@ Budgets
      - 67% (744 ps)
    * - ``res_valid``
      - in
-     - the top's ``res_valid`` port in the middle channel, buffered along
-       the south band to the farthest slice, about 230 um
+     - the top's ``res_valid`` port in the middle channel, buffered at the
+       feet of the channels to the farthest slice, about 240 um on the 3:1
+       outline
      - 45% port budget, then the wire (26% as built)
      - 71% (789 ps)
    * - ``opnd_data``
      - out
-     - the top's ``opnd_data`` port below the slice, through a repeater and
-       its output buffer
+     - the top's ``opnd_data`` port below the slice, through its buffer in
+       the band and any hold buffers there
      - 45% port budget, then the buffers and the wire, less the slices'
        earlier clock (14% as built)
      - 59% (655 ps)
