@@ -450,7 +450,9 @@ and FF. Each was settled before that run's final build.
        output between its band buffer and the port. What it adds stays in
        the band's fence, and the nets are closed again afterwards
        (``flow/lff_top/cts_post.tcl``). Sign-off had passed the first build
-       with +22.7 ps, because its reference register differs.
+       with +22.7 ps, because its reference register differs. In the whole
+       run the repair put 723 hold buffers there, and the top's hold was met
+       with +4.8 ps (TT), +5.7 ps (SS) and +7.1 ps (FF).
      - sign-off hold of the top at FF
    * - V2
      - major
@@ -460,8 +462,9 @@ and FF. Each was settled before that run's final build.
        at FF but 69 ps before it at SS, so the FF hold repair took what SS
        setup needed, and the flow's own setup slack there read about 15 ps
        better than sign-off's.
-     - Fixed. The top's repairs keep 20 ps of setup in hand
+     - Fixed. The top's repairs keep 40 ps of setup in hand
        (``SETUP_SLACK_MARGIN``), which caps what hold repair may take.
+       The whole run of run top route 11 met setup with +69.4 ps at SS.
      - sign-off setup of the top at SS
    * - V3
      - minor

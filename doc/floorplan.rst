@@ -82,7 +82,7 @@ each in lane order from west to east. They stand five M5 tracks apart
 (0.24), over 43.7 in the middle of the edge, so that the top's ports can stand
 straight below them. Every other port is on the north edge on M5, with ``clk``
 in the middle. That edge holds 510 pins, nearly all two M5 tracks apart
-(0.096), from 1.07 to 57.52, which is 87% of the places that span has at that
+(0.096), from 1.26 to 57.52, which is 87% of the places that span has at that
 spacing (run top route 11).
 
 Top
@@ -210,7 +210,7 @@ register that lies outside the strip over its slice to the x of the slice
 pin that it drives, or to the nearest x over the slice where it drives no
 pin, and leaves it in its row. The inverter between the register and the pin
 goes with it, and the buffers on that path are removed, so that the repair
-buffers the longer input side. In run top route 11 this moved 723 of the
+buffers the longer input side. In run top route 11 this moved 563 of the
 3,176 column cells, most of them for slices 0, 2 and 7.
 
 Setup is then repaired in the placement stage (``flow/repair_placed.tcl``,

@@ -136,6 +136,10 @@ costs the slice inputs the same amount. On the worst ``opnd_data`` path
 take 257 ps, and on the worst ``res_data`` path the port's input buffer and
 wire take 138 ps.
 
+On the 3:1 outline of run top route 11 the slices' registers ran up to
+57.2 ps ahead of the top's at SS (the top's clock report), 12 ps more than
+above. Both levels' sign-offs and flat timing met the same budgets there.
+
 For each port group the table compares the worst setup slack at the slice's
 pins in the top's sign-off (slice views in place) with the worst slack of the
 same ports in the slice's own sign-off under the first budgets. Where the

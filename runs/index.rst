@@ -271,6 +271,17 @@ the table give the cause and the fix.
      - 0; 965 nets on 812 tracks with the wider band
      - 0 (router)
      - n/a
+   * - top-route-11
+     - c48064a, slice 58.32 x 116.64, top 3:1 with a fenced band, one
+       ``make signoff`` (after builds A to J in scratch copies)
+     - both
+     - whole sign-off (SIGNOFF PASS)
+     - +69.4 (top), +53.2 (slice)
+     - 0
+     - +4.8 (top, TT), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,603.3 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -306,3 +317,4 @@ Records
 * ``top-route-8.rst``: the denser M7 grid, and the whole ``make signoff`` on a clean checkout that both levels pass
 * ``top-route-9.rst``: the 10 x 4 bumps, the slice budgets derived again, ``tck`` at 100 MHz in shift, and the whole ``make signoff`` that both levels pass
 * ``top-route-10.rst``: a 3:1 outline with a wider, lower slice, tried and set aside
+* ``top-route-11.rst``: the 3:1 outline with a fenced band under the slices, the port buffers kept through the repairs, and the whole ``make signoff`` that both levels pass
