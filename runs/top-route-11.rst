@@ -104,7 +104,11 @@ The path carried eleven hold buffers. The result-stage registers are clocked
 36 ps after the port reference at FF but 69 ps before it at SS, so the hold
 repair at FF took what setup at SS needed, and the flow's own setup slack
 there read about 15 ps better than sign-off's. Keeping 20 ps of setup in
-hand caps what the hold repair may take (build B).
+hand caps what the hold repair may take (build B). The committed flow keeps
+40 ps, as builds D, F and J did (setup +42.2 to +66.6 ps, hold +5.2 to
++11.9 ps), against +3.6 to +64.0 ps and +12.1 to +13.7 ps with 20 ps in
+builds B, C and E. The builds differ in more than the margin, so these
+ranges do not isolate its effect.
 
 A review of the outline (design review, cases V1 to V7) found, besides that
 path, that the band's buffers and nets were closed to every repair, so no
@@ -117,16 +121,16 @@ between its band buffer and the port to the hold repair, keeps what it adds
 in the band's fence, and closes the nets again
 (``flow/lff_top/cts_post.tcl``).
 
-Builds B and D lost a port buffer to setup repair, which removed the buffer
-of ``disp_src_valid[6]`` and, in build D, of ``rst_n``::
+Build B lost the buffer of ``disp_src_valid[6]`` to the repairs after
+global routing::
 
   fail port_buffers: 1 ports meet logic with no buffer or pad between: disp_src_valid[6]
 
-Closing the net between a port and its buffer did not stop the removal in
-build D. From build E the port buffers themselves were closed to the repairs
-after the placement stage's repair of slew and load, which held in build E
-but not in build F: there the timing-driven global placement had already
-rebuffered ``rst_n`` and tied its port straight to an AO21. From build G the
+From build C the nets between the ports and their buffers were closed to the
+repairs after the placement stage's repair of slew and load, and from build
+E the buffers themselves. Both held in builds C and E, but in builds D and F
+the timing-driven global placement had already rebuffered ``rst_n`` and tied
+its port straight to an AO21 before that point. From build G the
 hook ahead of global placement buffered every port itself with the flow's
 own port buffering off. Closing every port buffer from there (build G) left
 the buffers of ``rp_rdata``, which the placer had put near their registers,
