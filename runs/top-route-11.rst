@@ -257,6 +257,10 @@ fixed 1.2 mW. The top's tree clocks the slices' registers up to 57.2 ps ahead
 of its own at SS.
 
 Not checked: the DRC deck ran on 195 of the top's 972 windows and 36 of the
-slice's 72. Hold is the
+slice's 72. On the same GDS, ``signoff run --only drc --seed N`` drew other
+windows three times for the top (seeds 1 to 3, 195 windows each) and once
+for the slice (seed 1, 36 windows), and each passed with no marker beyond
+the rules that stock blocks break. The draws can overlap, so the share of
+each die that the deck has seen is not known. Hold is the
 thinnest margin: +4.8 ps at the top (TT) and +4.2 ps in flat timing.
 
