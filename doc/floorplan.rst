@@ -309,8 +309,11 @@ first routed top broke it 30 times in the windows that the deck drew, where a
 cell pin's cut on the first M2 track beside a rail lay within 13 nm of a
 rail's cut along the rail (run record top route 6). Before detailed routing,
 ``flow/lff_top/via_keepout.tcl`` puts a V1 obstruction on each side of each
-rail cut stack, 18 to 30 nm off the cuts and 14 nm beyond them along the
-rail, so that the router reaches those pins elsewhere.
+rail cut stack, 18 to 30 nm off the cuts and 24 nm beyond them along the
+rail, so that the router reaches those pins elsewhere. At 24 nm a cut 18 nm
+or more off a rail's cut that abuts the end of an obstruction still lies
+30 nm from the rail's cut, so the rule holds even where the router keeps no
+spacing to the obstruction (design review, case U8).
 
 The top's M8 and M9 straps were first drawn as one 1.6 um pair under each bump
 row and column. With the bumps as the only feed points that mesh dropped 4.9%

@@ -47,7 +47,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lff_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_DIR)/constraints/lff_top.sdc
-export HOLD_SLACK_MARGIN = 15
+# 15 ps in hand left 4.8 ps of hold at sign-off (run top-route-11), whose own extraction put the capture
+# clock of the worst path 12 ps later than the flow's parasitics did (run top-route-12)
+export HOLD_SLACK_MARGIN = 25
 # the hold repair takes from setup what the setup margin leaves, and on the result-control inputs the
 # flow's setup slack came out up to 15 ps better than sign-off's; 20 ps in hand left sign-off 19.7 ps
 # (run top-route-11)

@@ -4,8 +4,10 @@
 # no M2 end-cap on the sides that face the next rows. The deck asks 30 nm corner to corner between two V1 cuts
 # without end-caps (V1.S.3), while the technology LEF gives the router 18 nm. A cell's pin cut on the first M2
 # track beside a rail lies 27 nm from the rail's cuts, so one within 13 nm of them along the rail breaks the
-# rule. A V1 obstruction on each side of every grid cut stack, from 18 to 30 nm off the rail and 14 nm wider at
+# rule. A V1 obstruction on each side of every grid cut stack, from 18 to 30 nm off the rail and 24 nm wider at
 # each end than the stack, leaves no room for such a cut; the router then reaches the pin elsewhere along it.
+# At 24 nm a cut 18 nm or more off the rail's cut that abuts the end of the obstruction still lies 30 nm from
+# the rail's cut, so the rule holds even where the router keeps no spacing to the obstruction.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set v1 [$tech findLayer V1]
@@ -13,7 +15,7 @@ if {$v1 eq "NULL"} {
     error "the technology has no layer V1"
 }
 set dbu [$tech getDbUnitsPerMicron]
-set margin_x [expr {round(0.014 * $dbu)}]
+set margin_x [expr {round(0.024 * $dbu)}]
 set reach_y [expr {round(0.030 * $dbu)}]
 # V1's spacing clear of the grid's cuts, so that the router finds no fault between the two; a signal cut then
 # needs 18 nm to the obstruction as well, which keeps it further off than the rule asks
