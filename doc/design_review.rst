@@ -391,14 +391,14 @@ Review of the floorplan and grid
      - minor
      - If the router lets a pin's V1 cut abut the keep-out, its corner lies
        25.2 nm from the rail's cut, against the deck's 30 nm.
-     - Open. The keep-out relies on the router keeping V1's 18 nm spacing
-       to the obstruction as to any V1 shape, which puts such a cut at least
-       32 nm along the rail from the rail's cut. The routed top of run top
-       route 8 had no V1.S.3 marker in the deck's windows (196 of 980), and
-       the rest of the die was not checked. Extending the keep-out to 24 nm
-       along the rail would settle it without relying on the router, and has
-       not been tried.
-     - DRC of the top
+     - Fixed. The keep-out reaches 24 nm along the rail past each cut
+       stack, so a cut 18 nm or more off the rail's cut that abuts its end
+       lies at least 30 nm from the rail's cut, whatever spacing the router
+       keeps to the obstruction. A cut nearer the rail would sit off the M2
+       tracks. The top routed with no violation, and the deck's windows held
+       no V1.S.3 marker (run top route 12); the rest of the die was not
+       checked.
+     - DRC of the top (run top route 12)
    * - U9
      - minor
      - The congestion table of the slice has no row for the grid in use

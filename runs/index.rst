@@ -282,6 +282,18 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,603.3 (cells)
+   * - top-route-12
+     - 6dcbbc2, hold margin of 25 ps in the top's repairs, V1 keep-out
+       24 nm, one ``make signoff`` (after a repeat of top route 11 and a
+       scratch build)
+     - both
+     - whole sign-off (SIGNOFF PASS)
+     - +70.1 (top), +53.2 (slice)
+     - 0
+     - +7.7 (top, SS), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,754.9 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -318,3 +330,4 @@ Records
 * ``top-route-9.rst``: the 10 x 4 bumps, the slice budgets derived again, ``tck`` at 100 MHz in shift, and the whole ``make signoff`` that both levels pass
 * ``top-route-10.rst``: a 3:1 outline with a wider, lower slice, tried and set aside
 * ``top-route-11.rst``: the 3:1 outline with a fenced band under the slices, the port buffers kept through the repairs, and the whole ``make signoff`` that both levels pass
+* ``top-route-12.rst``: a repeat that gave the same databases, the hold margin raised to 25 ps, the V1 keep-out at 24 nm, and the whole ``make signoff`` that both levels pass

@@ -27,16 +27,16 @@ lff_top,bench_result_writes_per_cycle,6
 lff_top,bench_retires_per_cycle,8
 lff_top,bench_workload_end_ns,1422
 lff_top,bench_workload_start_ns,89
-lff_top,cell_area_um2,8603.28
+lff_top,cell_area_um2,8754.91
 lff_top,core_area_um2,91357.1
 lff_top,die_area_um2,94861.9
 lff_top,excepted_endpoints,1464
 lff_top,exceptions,12
-lff_top,hold_slack_ns,0.004825
+lff_top,hold_slack_ns,0.007712
 lff_top,max_delays_ns,12.111
 lff_top,period_ns,1.111
-lff_top,power_mw,154.243
-lff_top,setup_slack_ns,0.069367
+lff_top,power_mw,154.526
+lff_top,setup_slack_ns,0.070143
 lff_top,synth_cells,41890
 lff_top,timed_endpoints,60330
-lff_top,wire_length_um,1.19785e+06
+lff_top,wire_length_um,1.19736e+06
