@@ -1844,6 +1844,62 @@ module lff_tb;
     drain();
   endtask
 
+  // retire the group built, then read the whole architectural file through a flush
+  task automatic retire_and_restore(input int thread);
+    int f0;
+    void'(send_group(thread));
+    settle(thread);
+    f0 = qedge();
+    send_flush(thread, -1);
+    tick_until(f0 + 3);
+    group_clear();
+    for (int i = 0; i < 16; i++)
+      group_src(i, 4'(i), 3'b111);
+    void'(send_group(thread));
+    tick();
+  endtask
+
+  // dense register collisions inside single retire groups
+  task automatic retire_collisions();
+    traffic(1'b0, 1'b0);
+    auto_ret[0] = 1'b1;
+    auto_ret[1] = 1'b1;
+    full_rows_only = 1'b1;
+
+    // every entry against every register, with the registers one bit away written in the same group
+    for (int thread = 0; thread < 2; thread++)
+      for (int cube = 0; cube < 4; cube++)
+        for (int shift = 0; shift < 8; shift++) begin
+          logic [3:0] members [8];
+          int count;
+
+          // half of the registers, split on bit 0 or on bit 3
+          count = 0;
+          for (int r = 0; r < 16; r++)
+            if (((cube < 2) ? r % 2 : r / 8) == cube % 2) begin
+              members[count] = 4'(r);
+              count++;
+            end
+          group_clear();
+          for (int e = 0; e < 8; e++)
+            group_dst(e, members[(e + shift) % 8], 3'b111, rand64(), 1'b1);
+          retire_and_restore(thread);
+        end
+
+    // every pair of entries alone on one register, once on a register and once on its complement
+    for (int round = 0; round < 14; round++) begin
+      group_clear();
+      for (int pair = 0; pair < 4; pair++) begin
+        logic [3:0] destination;
+        destination = (round < 7) ? 4'(1 << pair) : ~4'(1 << pair);
+        group_dst((pair == 0) ? 7 : (round + pair) % 7, destination, 3'b111, rand64(), 1'b1);
+        group_dst((pair == 0) ? round % 7 : (round + 7 - pair) % 7, destination, 3'b111, rand64(), 1'b1);
+      end
+      retire_and_restore(round % 2);
+    end
+    full_rows_only = 1'b0;
+  endtask
+
   // R1 and recovery while the other thread runs
   task automatic test_flush();
     int row;
@@ -1917,6 +1973,9 @@ module lff_tb;
     flush_pct = 30;
     tick(600);
     flush_pct = 0;
+    drain();
+
+    retire_collisions();
     drain();
   endtask
 
@@ -2261,13 +2320,20 @@ module lff_tb;
     tick(100);
     drain();
 
-    // scan capture of a retire group. Test mode holds the sram read enable low, and a disabled read returns
-    // unknown data, which can match a stored byte by chance, so each slice needs only one byte that differs.
+    // scan capture of a retire group. Test mode holds the sram read enables low, and a disabled read returns
+    // unknown data, which can match a stored byte by chance, so each slice and each retired register needs
+    // only one byte that differs. The results go out on every bus, so that every sram holds an entry of the row.
     traffic(1'b0, 1'b0);
     group_clear();
     for (int j = 0; j < 8; j++)
-      group_dst(j, 4'(8 + j), 3'b111, rand64(), 1'b1);
+      group_dst(j, 4'(8 + j), 3'b111, rand64(), 1'b0);
     row = send_group(0);
+    tick();
+    for (int j = 0; j < 8; j++) begin
+      if (j == BUSES)
+        tick();
+      send_result(8 * row + j, j % BUSES);
+    end
     tick(12);
     check(row_of(0, head_seq[0]) == row && retire_limit(0, qedge()) == 7, "bench: scan capture row cannot retire");
     test_mode = 1'b1;
@@ -2286,6 +2352,9 @@ module lff_tb;
           differs = 1'b1;
       check(differs, $sformatf("scan capture: slice %0d retired the stored results with its srams disabled", s));
     end
+    for (int j = 0; j < 8; j++)
+      check(captured[j] !== op_data[8 * row + j],
+            $sformatf("scan capture: register %0d retired its stored result from disabled sram %0d", 8 + j, j % BUSES));
     $display("checked retire in scan capture: register 8 reads %h, stored %h", captured[0], op_data[8 * row]);
     tick();
 
@@ -2604,6 +2673,42 @@ module lff_tb;
     tick(8);
   endtask
 
+  // every operand lane against every forwarded age and bus, with one producer for each register
+  task automatic bypass_sweep();
+    auto_ret[1] = 1'b1;
+    for (int round = 0; round < D * BUSES; round++) begin
+      int thread;
+      int rows [2];
+      thread = round % 2;
+      for (int half = 0; half < 2; half++) begin
+        group_clear();
+        for (int j = 0; j < 8; j++)
+          group_dst(j, 4'(8 * half + j), 3'b111, rand64(), 1'b0);
+        rows[half] = send_group(thread);
+        tick();
+      end
+
+      // lane i reads register i, whose result comes at age slot / BUSES on bus slot % BUSES
+      for (int age = 0; age < D; age++) begin
+        if (age == 1) begin
+          group_clear();
+          for (int i = 0; i < 16; i++)
+            group_src(i, 4'(i), 3'b111);
+          void'(send_group(thread));
+        end
+        for (int i = 0; i < 16; i++) begin
+          int slot;
+          slot = (i + round) % (D * BUSES);
+          if (slot / BUSES == age)
+            send_result(8 * rows[i / 8] + i % 8, slot % BUSES);
+        end
+        tick();
+      end
+    end
+    settle(1);
+    auto_ret[1] = 1'b0;
+  endtask
+
   task automatic test_review();
     int row_t;
     int row_u;
@@ -2620,6 +2725,7 @@ module lff_tb;
       r2_case(offset, 1'b0);
       r2_case(offset, 1'b1);
     end
+    bypass_sweep();
 
     // R3: fields owed
     data_t = rand64();
