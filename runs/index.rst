@@ -294,6 +294,18 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,754.9 (cells)
+   * - release-1
+     - ab1e996, testbench with retire collisions, a bypass sweep and every
+       SRAM in scan capture, one ``make signoff``; release bars on the build
+       of top route 12
+     - both
+     - whole sign-off and release bars (SIGNOFF PASS)
+     - +70.1 (top), +53.2 (slice)
+     - 0
+     - +7.7 (top, SS), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,754.9 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -331,3 +343,4 @@ Records
 * ``top-route-10.rst``: a 3:1 outline with a wider, lower slice, tried and set aside
 * ``top-route-11.rst``: the 3:1 outline with a fenced band under the slices, the port buffers kept through the repairs, and the whole ``make signoff`` that both levels pass
 * ``top-route-12.rst``: a repeat that gave the same databases, the hold margin raised to 25 ps, the V1 keep-out at 24 nm, and the whole ``make signoff`` that both levels pass
+* ``release-1.rst``: the release bars, other draws of mutants and DRC windows, the testbench's new checks, and the whole ``make signoff`` that both levels pass
