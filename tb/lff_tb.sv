@@ -209,7 +209,6 @@ module lff_tb;
   string test_name = "workload";
   int    trace_from = -1;
   int    trace_to = -1;
-  int    seed = 1;
   int    errors = 0;
   int    checks = 0;
 
@@ -518,28 +517,66 @@ module lff_tb;
     return mask;
   endfunction
 
-  function automatic logic [63:0] rand64();
-    return {$urandom, $urandom};
+  // Each process that draws has a stream of its own, seeded from +seed alone, so a run repeats under any
+  // simulator and simulator seed. The first draw seeds them, since it can come before the run control starts.
+  localparam int RNG_MAIN = 0;
+  localparam int RNG_CORE = 1;
+  localparam int RNG_PORT = 2;
+  localparam int RNG_BACKGROUND = 3;
+  bit              rng_seeded = 1'b0;
+  longint unsigned rng_state [4];
+
+  // splitmix64
+  function automatic logic [31:0] rand32(input int stream);
+    longint unsigned mix;
+    if (!rng_seeded) begin
+      int run_seed;
+      if (!$value$plusargs("seed=%d", run_seed))
+        run_seed = 1;
+      for (int s = 0; s < 4; s++)
+        rng_state[s] = {32'(run_seed), 32'(s)};
+      rng_seeded = 1'b1;
+    end
+    rng_state[stream] += 64'h9e3779b97f4a7c15;
+    mix = rng_state[stream];
+    mix = (mix ^ (mix >> 30)) * 64'hbf58476d1ce4e5b9;
+    mix = (mix ^ (mix >> 27)) * 64'h94d049bb133111eb;
+    mix = mix ^ (mix >> 31);
+    return mix[63:32];
   endfunction
 
-  function automatic int rand_below(input int limit);
-    return (limit <= 1) ? 0 : int'($urandom % limit);
+  function automatic logic [63:0] rand64(input int stream);
+    logic [63:0] value;
+    value[63:32] = rand32(stream);
+    value[31:0] = rand32(stream);
+    return value;
   endfunction
 
-  function automatic logic [2:0] rand_dst_fields();
-    if (rand_below(100) >= partial_pct)
+  function automatic logic [127:0] rand128(input int stream);
+    logic [127:0] value;
+    value[127:64] = rand64(stream);
+    value[63:0] = rand64(stream);
+    return value;
+  endfunction
+
+  function automatic int rand_below(input int stream, input int limit);
+    return (limit <= 1) ? 0 : int'(rand32(stream) % limit);
+  endfunction
+
+  function automatic logic [2:0] rand_dst_fields(input int stream);
+    if (rand_below(stream, 100) >= partial_pct)
       return 3'b111;
-    case (rand_below(3))
+    case (rand_below(stream, 3))
       0: return 3'b001;
       1: return 3'b010;
       default: return 3'b011;
     endcase
   endfunction
 
-  function automatic logic [2:0] rand_src_fields();
-    if (rand_below(100) >= partial_pct)
+  function automatic logic [2:0] rand_src_fields(input int stream);
+    if (rand_below(stream, 100) >= partial_pct)
       return 3'b111;
-    case (rand_below(6))
+    case (rand_below(stream, 6))
       0: return 3'b001;
       1: return 3'b010;
       2: return 3'b011;
@@ -549,12 +586,12 @@ module lff_tb;
     endcase
   endfunction
 
-  function automatic logic [3:0] rand_reg();
+  function automatic logic [3:0] rand_reg(input int stream);
     logic [3:0] r;
     if (reg_pool == 16'h0000)
       return 4'd0;
     do
-      r = 4'($urandom);
+      r = 4'(rand32(stream));
     while (!reg_pool[r]);
     return r;
   endfunction
@@ -905,40 +942,40 @@ module lff_tb;
     ret_entry_valid = '0;
     ret_dst_valid = '0;
     res_dst_valid = '0;
-    disp_thread = 1'($urandom);
-    disp_tag = {$urandom, $urandom, $urandom};
-    disp_dst_reg = $urandom;
-    disp_dst_fields = 24'($urandom);
-    disp_src_reg = rand64();
-    disp_src_fields = {$urandom, $urandom};
-    ret_thread = 1'($urandom);
-    ret_row = 6'($urandom);
-    ret_dst_reg = $urandom;
-    ret_dst_fields = 24'($urandom);
-    ret_bus = 24'($urandom);
-    flush_thread = 1'($urandom);
-    res_thread = 6'($urandom);
-    res_dst_reg = 24'($urandom);
-    res_dst_fields = 18'($urandom);
-    res_tag = {$urandom, $urandom};
+    disp_thread = 1'(rand32(RNG_CORE));
+    disp_tag = 72'(rand128(RNG_CORE));
+    disp_dst_reg = rand32(RNG_CORE);
+    disp_dst_fields = 24'(rand32(RNG_CORE));
+    disp_src_reg = rand64(RNG_CORE);
+    disp_src_fields = rand64(RNG_CORE);
+    ret_thread = 1'(rand32(RNG_CORE));
+    ret_row = 6'(rand32(RNG_CORE));
+    ret_dst_reg = rand32(RNG_CORE);
+    ret_dst_fields = 24'(rand32(RNG_CORE));
+    ret_bus = 24'(rand32(RNG_CORE));
+    flush_thread = 1'(rand32(RNG_CORE));
+    res_thread = 6'(rand32(RNG_CORE));
+    res_dst_reg = 24'(rand32(RNG_CORE));
+    res_dst_fields = 18'(rand32(RNG_CORE));
+    res_tag = rand64(RNG_CORE);
     for (int w = 0; w < 12; w++)
-      res_data[32*w +: 32] = $urandom;
+      res_data[32*w +: 32] = rand32(RNG_CORE);
     if (idle_random)
-      scan_in = {$urandom, $urandom};
+      scan_in = rand64(RNG_CORE);
   endfunction
 
   // directed group building
-  function automatic void group_clear();
+  function automatic void group_clear(input int stream);
     gb_dst_valid = '0;
     gb_src_valid = '0;
     for (int j = 0; j < 8; j++) begin
-      gb_dst_reg[j] = 4'($urandom);
+      gb_dst_reg[j] = 4'(rand32(stream));
       gb_dst_fields[j] = 3'b111;
-      gb_data[j] = rand64();
+      gb_data[j] = rand64(stream);
       gb_auto[j] = 1'b1;
     end
     for (int i = 0; i < 16; i++) begin
-      gb_src_reg[i] = 4'($urandom);
+      gb_src_reg[i] = 4'(rand32(stream));
       gb_src_fields[i] = 3'b111;
     end
   endfunction
@@ -959,7 +996,7 @@ module lff_tb;
   endfunction
 
   // allocate the next row of a thread and record its micro-ops
-  function automatic int allocate_row(input int thread, input int d0);
+  function automatic int allocate_row(input int thread, input int d0, input int stream);
     int row;
     row = row_of(thread, alloc_seq[thread]);
     alloc_seq[thread]++;
@@ -977,10 +1014,10 @@ module lff_tb;
       op_uid[g] = uid_count++;
       op_d0[g] = d0;
       op_e0[g] = NONE;
-      op_ready[g] = d0 + rand_below(latency_max + 1);
+      op_ready[g] = d0 + rand_below(stream, latency_max + 1);
       op_auto[g] = gb_auto[j];
-      op_result[g] = gb_dst_valid[j] || (rand_below(100) < nodst_result_pct);
-      op_bus[g] = 3'($urandom % 6);
+      op_result[g] = gb_dst_valid[j] || (rand_below(stream, 100) < nodst_result_pct);
+      op_bus[g] = 3'(rand32(stream) % 6);
     end
     return row;
   endfunction
@@ -991,7 +1028,7 @@ module lff_tb;
     on_tick();
     if (dq_disp)
       fail("bench: two directed groups for one edge");
-    row = allocate_row(thread, qedge());
+    row = allocate_row(thread, qedge(), RNG_MAIN);
     dq_disp = 1'b1;
     dq_disp_thread = 1'(thread);
     dq_disp_row = row;
@@ -1077,8 +1114,8 @@ module lff_tb;
           window_retires++;
       end else begin
         ret_entry_valid[lane] = 1'b0;
-        ret_dst_valid[lane] = 1'($urandom);
-        ret_bus[3*lane +: 3] = 3'($urandom % 6);
+        ret_dst_valid[lane] = 1'(rand32(RNG_CORE));
+        ret_bus[3*lane +: 3] = 3'(rand32(RNG_CORE) % 6);
       end
     end
     if (last_lane == 7) begin
@@ -1110,28 +1147,39 @@ module lff_tb;
            rows_in_flight(thread) < max_rows;
   endfunction
 
+  function automatic void random_dst(input int j);
+    logic [3:0] r;
+    logic [2:0] fields;
+    r = rand_reg(RNG_CORE);
+    fields = rand_dst_fields(RNG_CORE);
+    group_dst(j, r, fields, rand64(RNG_CORE), 1'b1);
+  endfunction
+
   // random group for the traffic engine
   function automatic void random_group();
     int with_dst;
-    group_clear();
+    group_clear(RNG_CORE);
     with_dst = 0;
     if (dst_per_group >= 0) begin
       while (with_dst < dst_per_group) begin
         int j;
-        j = rand_below(8);
+        j = rand_below(RNG_CORE, 8);
         if (!gb_dst_valid[j]) begin
-          group_dst(j, rand_reg(), rand_dst_fields(), rand64(), 1'b1);
+          random_dst(j);
           with_dst++;
         end
       end
     end else begin
       for (int j = 0; j < 8; j++)
-        if (rand_below(10) < 6)
-          group_dst(j, rand_reg(), rand_dst_fields(), rand64(), 1'b1);
+        if (rand_below(RNG_CORE, 10) < 6)
+          random_dst(j);
     end
     for (int i = 0; i < 16; i++)
-      if (rand_below(16) < src_density)
-        group_src(i, rand_reg(), rand_src_fields());
+      if (rand_below(RNG_CORE, 16) < src_density) begin
+        logic [3:0] r;
+        r = rand_reg(RNG_CORE);
+        group_src(i, r, rand_src_fields(RNG_CORE));
+      end
   endfunction
 
   function automatic void drive_group(input int thread, input int row);
@@ -1226,7 +1274,7 @@ module lff_tb;
     for (int p = 0; p < picked; p++) begin
       int b;
       do
-        b = rand_below(6);
+        b = rand_below(RNG_CORE, 6);
       while (used[b]);
       used[b] = 1'b1;
       drive_result(b, pick[p], e);
@@ -1246,15 +1294,15 @@ module lff_tb;
     prev_ready = (core_ready === 1'b1);
     if (core_ready !== 1'b1) begin
       if (valids_in_reset) begin
-        disp_valid = 1'($urandom);
-        disp_src_valid = 16'($urandom);
-        disp_dst_valid = 8'($urandom);
-        ret_valid = 1'($urandom);
-        ret_entry_valid = 8'($urandom);
-        ret_dst_valid = 8'($urandom);
-        flush_valid = 1'($urandom);
-        res_valid = 6'($urandom);
-        res_dst_valid = 6'($urandom);
+        disp_valid = 1'(rand32(RNG_CORE));
+        disp_src_valid = 16'(rand32(RNG_CORE));
+        disp_dst_valid = 8'(rand32(RNG_CORE));
+        ret_valid = 1'(rand32(RNG_CORE));
+        ret_entry_valid = 8'(rand32(RNG_CORE));
+        ret_dst_valid = 8'(rand32(RNG_CORE));
+        flush_valid = 1'(rand32(RNG_CORE));
+        res_valid = 6'(rand32(RNG_CORE));
+        res_dst_valid = 6'(rand32(RNG_CORE));
         ret_bus = 24'h0;
       end
       dq_disp = 1'b0;
@@ -1272,7 +1320,7 @@ module lff_tb;
       if (ready_before)
         fail("bench: armed group missed the first edge after reset");
       arm_first = 1'b0;
-      first_row = allocate_row(0, e);
+      first_row = allocate_row(0, e, RNG_CORE);
       first_edge = e;
       dq_disp = 1'b1;
       dq_disp_thread = 1'b0;
@@ -1287,15 +1335,15 @@ module lff_tb;
     end
 
     // flush, with the branch's retire group when it has one
-    if (!dq_flush && flush_pct > 0 && rand_below(1000) < flush_pct) begin
-      thread = rand_below(2);
+    if (!dq_flush && flush_pct > 0 && rand_below(RNG_CORE, 1000) < flush_pct) begin
+      thread = rand_below(RNG_CORE, 2);
       if (!dq_disp && e >= disp_ok_edge[thread] && e >= disp_ok_edge[1 - thread] - 2 && auto_disp[thread] &&
           rows_in_flight(thread) > 0) begin
         int limit;
         limit = retire_limit(thread, e);
         dq_flush = 1'b1;
         dq_flush_thread = 1'(thread);
-        dq_flush_branch = (limit >= 0 && rand_below(4) != 0) ? limit : -1;
+        dq_flush_branch = (limit >= 0 && rand_below(RNG_CORE, 4) != 0) ? limit : -1;
       end
     end
     if (dq_flush) begin
@@ -1340,7 +1388,7 @@ module lff_tb;
       if (best_thread != NONE) begin
         int limit;
         limit = retire_limit(best_thread, e);
-        if (full_rows_only || limit == 7 || rand_below(3) == 0 || e - best_d0 > 20)
+        if (full_rows_only || limit == 7 || rand_below(RNG_CORE, 3) == 0 || e - best_d0 > 20)
           drive_retire_group(best_thread, limit, e);
       end
     end
@@ -1362,10 +1410,10 @@ module lff_tb;
       thread = e & 1;
       if (!can_dispatch(thread, e))
         thread = 1 - thread;
-      if (can_dispatch(thread, e) && rand_below(100) < disp_pct) begin
+      if (can_dispatch(thread, e) && rand_below(RNG_CORE, 100) < disp_pct) begin
         int row;
         random_group();
-        row = allocate_row(thread, e);
+        row = allocate_row(thread, e, RNG_CORE);
         drive_group(thread, row);
         disp_src_valid = gb_src_valid;
         for (int i = 0; i < 16; i++)
@@ -1429,8 +1477,8 @@ module lff_tb;
                      write ? "write" : "read", thread, register));
     rdata = rp_rdata;
     rp_req = 1'b0;
-    rp_write = 1'($urandom);
-    rp_wdata = rand64();
+    rp_write = 1'(rand32(RNG_PORT));
+    rp_wdata = rand64(RNG_PORT);
     waited = 0;
     do begin
       @(negedge rp_clk);
@@ -1785,11 +1833,11 @@ module lff_tb;
     tick(4);
 
     // two pending producers of AX and a younger writer of RAX
-    rax = rand64();
-    al = rand64();
-    ah = rand64();
-    big = rand64();
-    group_clear();
+    rax = rand64(RNG_MAIN);
+    al = rand64(RNG_MAIN);
+    ah = rand64(RNG_MAIN);
+    big = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
     group_dst(0, 4'd0, 3'b111, rax, 1'b0);
     group_dst(1, 4'd0, 3'b001, al, 1'b0);
     group_dst(2, 4'd0, 3'b010, ah, 1'b0);
@@ -1797,7 +1845,7 @@ module lff_tb;
     tick();
     send_result(8 * row, 3);
     tick(4);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd0, 3'b011);
     group_src(1, 4'd0, 3'b111);
     group_dst(1, 4'd0, 3'b111, big, 1'b0);
@@ -1815,16 +1863,16 @@ module lff_tb;
     tick(8);
 
     // R3: RAX pending, a younger AL writer completes, AX reader
-    rax = rand64();
-    al = rand64();
-    group_clear();
+    rax = rand64(RNG_MAIN);
+    al = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
     group_dst(3, 4'd1, 3'b111, rax, 1'b0);
     group_dst(5, 4'd1, 3'b001, al, 1'b0);
     row = send_group(0);
     tick();
     send_result(8 * row + 5, 2);
     tick(4);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd1, 3'b011);
     group_src(1, 4'd1, 3'b001);
     group_src(2, 4'd1, 3'b110);
@@ -1852,7 +1900,7 @@ module lff_tb;
     f0 = qedge();
     send_flush(thread, -1);
     tick_until(f0 + 3);
-    group_clear();
+    group_clear(RNG_MAIN);
     for (int i = 0; i < 16; i++)
       group_src(i, 4'(i), 3'b111);
     void'(send_group(thread));
@@ -1880,20 +1928,20 @@ module lff_tb;
               members[count] = 4'(r);
               count++;
             end
-          group_clear();
+          group_clear(RNG_MAIN);
           for (int e = 0; e < 8; e++)
-            group_dst(e, members[(e + shift) % 8], 3'b111, rand64(), 1'b1);
+            group_dst(e, members[(e + shift) % 8], 3'b111, rand64(RNG_MAIN), 1'b1);
           retire_and_restore(thread);
         end
 
     // every pair of entries alone on one register, once on a register and once on its complement
     for (int round = 0; round < 14; round++) begin
-      group_clear();
+      group_clear(RNG_MAIN);
       for (int pair = 0; pair < 4; pair++) begin
         logic [3:0] destination;
         destination = (round < 7) ? 4'(1 << pair) : ~4'(1 << pair);
-        group_dst((pair == 0) ? 7 : (round + pair) % 7, destination, 3'b111, rand64(), 1'b1);
-        group_dst((pair == 0) ? round % 7 : (round + 7 - pair) % 7, destination, 3'b111, rand64(), 1'b1);
+        group_dst((pair == 0) ? 7 : (round + pair) % 7, destination, 3'b111, rand64(RNG_MAIN), 1'b1);
+        group_dst((pair == 0) ? round % 7 : (round + 7 - pair) % 7, destination, 3'b111, rand64(RNG_MAIN), 1'b1);
       end
       retire_and_restore(round % 2);
     end
@@ -1913,10 +1961,10 @@ module lff_tb;
     tick(20);
 
     // tag 5 and a wrong-path tag 7 both write RAX, the branch sits at lane 6
-    keep = rand64();
-    wrong = rand64();
-    group_clear();
-    group_dst(2, 4'd3, 3'b111, rand64(), 1'b1);
+    keep = rand64(RNG_MAIN);
+    wrong = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
+    group_dst(2, 4'd3, 3'b111, rand64(RNG_MAIN), 1'b1);
     group_dst(5, 4'd0, 3'b111, keep, 1'b0);
     group_dst(7, 4'd0, 3'b111, wrong, 1'b0);
     group_src(14, 4'd0, 3'b111);
@@ -1931,7 +1979,7 @@ module lff_tb;
     send_flush(0, 6);
     tick(2);
     tick_until(f0 + 3);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd0, 3'b111);
     group_src(3, 4'd0, 3'b001);
     void'(send_group(0));
@@ -1955,13 +2003,13 @@ module lff_tb;
         if (round == 5)
           send_flush(1 - t, -1);
         tick_until(f0 + 3);
-        group_clear();
+        group_clear(RNG_MAIN);
         for (int i = 0; i < 16; i++)
           group_src(i, 4'(i), 3'b111);
         void'(send_group(t));
         tick();
         tick_until(f0 + 5);
-        group_clear();
+        group_clear(RNG_MAIN);
         for (int i = 0; i < 16; i++)
           group_src(i, 4'(15 - i), 3'b111);
         void'(send_group(1 - t));
@@ -1987,11 +2035,11 @@ module lff_tb;
     longint n;
     logic [63:0] retired;
     logic [63:0] port;
-    retired = rand64();
-    port = rand64();
+    retired = rand64(RNG_MAIN);
+    port = rand64(RNG_MAIN);
     settle(0);
-    group_clear();
-    group_dst(1, 4'd3, 3'b111, rand64(), 1'b1);
+    group_clear(RNG_MAIN);
+    group_dst(1, 4'd3, 3'b111, rand64(RNG_MAIN), 1'b1);
     group_dst(4, 4'd3, 3'b111, retired, 1'b1);
     row = send_group(0);
     tick(12);
@@ -2011,13 +2059,13 @@ module lff_tb;
     send_flush(0, 7);
     tick();
     tick_until(f0 + 3);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd3, 3'b111);
     void'(send_group(0));
     tick_until(x + 6);
     check(last_access_edge == x, $sformatf("R7: access made at edge %0d, planned %0d", last_access_edge, x));
     tick(12);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd3, 3'b111);
     void'(send_group(0));
     expect_lane(qedge(), 0, (k == 1) ? retired : port, '1, 3'b000, $sformatf("R7 future file, write at F0+%0d", k));
@@ -2029,8 +2077,14 @@ module lff_tb;
   task automatic regport_background(input int count);
     logic [63:0] value;
     for (int c = 0; c < count; c++) begin
-      rp_access(1'($urandom), 1'($urandom), 4'($urandom), rand64(), value);
-      repeat (rand_below(3)) @(negedge rp_clk);
+      logic write;
+      logic thread;
+      logic [3:0] register;
+      write = 1'(rand32(RNG_BACKGROUND));
+      thread = 1'(rand32(RNG_BACKGROUND));
+      register = 4'(rand32(RNG_BACKGROUND));
+      rp_access(write, thread, register, rand64(RNG_BACKGROUND), value);
+      repeat (rand_below(RNG_BACKGROUND, 3)) @(negedge rp_clk);
     end
   endtask
 
@@ -2047,7 +2101,7 @@ module lff_tb;
     // write then read back every register of both threads, idle core
     for (int t = 0; t < 2; t++)
       for (int r = 0; r < 16; r += 5) begin
-        data = rand64();
+        data = rand64(RNG_MAIN);
         rp_access(1'b1, 1'(t), 4'(r), data, value);
         rp_read_expect(1'(t), 4'(r), data, "register port write and read back");
       end
@@ -2055,18 +2109,18 @@ module lff_tb;
     // writes to every register of one thread leave the other thread's registers in both files
     auto_res = 1'b1;
     for (int r = 0; r < 16; r++) begin
-      kept[0][r] = rand64();
+      kept[0][r] = rand64(RNG_MAIN);
       rp_access(1'b1, 1'b0, 4'(r), kept[0][r], value);
     end
     for (int kept_thread = 0; kept_thread < 2; kept_thread++) begin
       for (int r = 0; r < 16; r++) begin
-        kept[1 - kept_thread][r] = rand64();
+        kept[1 - kept_thread][r] = rand64(RNG_MAIN);
         rp_access(1'b1, 1'(1 - kept_thread), 4'(r), kept[1 - kept_thread][r], value);
       end
       for (int r = 0; r < 16; r++)
         rp_read_expect(1'(kept_thread), 4'(r), kept[kept_thread][r],
                        $sformatf("thread %0d register %0d after a write to thread %0d", kept_thread, r, 1 - kept_thread));
-      group_clear();
+      group_clear(RNG_MAIN);
       for (int r = 0; r < 16; r++)
         group_src(r, 4'(r), 3'b111);
       void'(send_group(kept_thread));
@@ -2088,9 +2142,9 @@ module lff_tb;
       r7_case(k);
 
     // register port write at the edge of a matching result write
-    data = rand64();
-    group_clear();
-    group_dst(0, 4'd6, 3'b111, rand64(), 1'b0);
+    data = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
+    group_dst(0, 4'd6, 3'b111, rand64(RNG_MAIN), 1'b0);
     row = send_group(0);
     tick(4);
     rp_idle();
@@ -2104,7 +2158,7 @@ module lff_tb;
     tick();
     tick_until(x + 2);
     check(last_access_edge == x, "collision: result and register port write not at one edge");
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd6, 3'b111);
     void'(send_group(0));
     expect_lane(qedge(), 0, data, '1, 3'b000, "register port write against a result write");
@@ -2114,11 +2168,11 @@ module lff_tb;
     // register port read and write at the edge of a retire write
     for (int w = 0; w < 2; w++) begin
       logic [63:0] retired;
-      retired = rand64();
-      data = rand64();
+      retired = rand64(RNG_MAIN);
+      data = rand64(RNG_MAIN);
       settle(0);
       auto_ret[0] = 1'b0;
-      group_clear();
+      group_clear(RNG_MAIN);
       group_dst(0, 4'd9, 3'b111, retired, 1'b1);
       row = send_group(0);
       tick(8);
@@ -2173,8 +2227,8 @@ module lff_tb;
     else
       name = $sformatf("%s held through a core reset from X%s%0d", name, offset < 0 ? "-" : "+",
                        offset < 0 ? -offset : offset);
-    stored = rand64();
-    data = rand64();
+    stored = rand64(RNG_MAIN);
+    data = rand64(RNG_MAIN);
     expected = (write && !served) ? data : '0;
     rp_access(1'b1, 1'b0, 4'd5, stored, value);
     tick(2);
@@ -2209,8 +2263,8 @@ module lff_tb;
         check(rp_ack === 1'b1, $sformatf("%s: no acknowledge", name));
         rdata = rp_rdata;
         rp_req = 1'b0;
-        rp_write = 1'($urandom);
-        rp_wdata = rand64();
+        rp_write = 1'(rand32(RNG_PORT));
+        rp_wdata = rand64(RNG_PORT);
         repeat (12) begin
           @(negedge rp_clk);
           if (rp_ack === 1'b1 && previous !== 1'b1)
@@ -2234,7 +2288,7 @@ module lff_tb;
           tick_until(x + offset - 1);
         rst_n = 1'b0;
         tick(length);
-        group_clear();
+        group_clear(RNG_MAIN);
         group_src(0, 4'd5, 3'b111);
         arm_first = 1'b1;
         first_edge = NONE;
@@ -2244,7 +2298,7 @@ module lff_tb;
           tick();
         check(first_edge == k + 3, $sformatf("%s: first dispatch at edge %0d, k is %0d", name, first_edge, k));
         expect_lane(first_edge, 0, '0, '1, 3'b000, $sformatf("%s, read at k+3", name));
-        group_clear();
+        group_clear(RNG_MAIN);
         group_src(0, 4'd5, 3'b111);
         void'(send_group(0));
         expect_lane(k + 4, 0, expected, '1, 3'b000, $sformatf("%s, read at k+4", name));
@@ -2291,9 +2345,9 @@ module lff_tb;
     traffic(1'b0, 1'b0);
 
     // transfers at the first edge that core_ready allows
-    group_clear();
-    group_dst(0, 4'd1, 3'b111, rand64(), 1'b0);
-    group_dst(3, 4'd2, 3'b001, rand64(), 1'b1);
+    group_clear(RNG_MAIN);
+    group_dst(0, 4'd1, 3'b111, rand64(RNG_MAIN), 1'b0);
+    group_dst(3, 4'd2, 3'b001, rand64(RNG_MAIN), 1'b1);
     group_src(2, 4'd1, 3'b111);
     group_src(9, 4'd1, 3'b111);
     arm_first = 1'b1;
@@ -2302,7 +2356,7 @@ module lff_tb;
       tick();
     valids_in_reset = 1'b0;
     tick(8);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd1, 3'b111);
     void'(send_group(0));
     expect_lane(qedge(), 0, op_data[8 * first_row], '1, 3'b000, "first dispatch and result after reset");
@@ -2324,9 +2378,9 @@ module lff_tb;
     // unknown data, which can match a stored byte by chance, so each slice and each retired register needs
     // only one byte that differs. The results go out on every bus, so that every sram holds an entry of the row.
     traffic(1'b0, 1'b0);
-    group_clear();
+    group_clear(RNG_MAIN);
     for (int j = 0; j < 8; j++)
-      group_dst(j, 4'(8 + j), 3'b111, rand64(), 1'b0);
+      group_dst(j, 4'(8 + j), 3'b111, rand64(RNG_MAIN), 1'b0);
     row = send_group(0);
     tick();
     for (int j = 0; j < 8; j++) begin
@@ -2430,7 +2484,7 @@ module lff_tb;
 
     for (int round = 0; round < 3; round++) begin
       // reset while a request waits for its acknowledge
-      data = rand64();
+      data = rand64(RNG_MAIN);
       fork
         begin
           @(negedge rp_clk);
@@ -2448,7 +2502,7 @@ module lff_tb;
           rp_rst_n = 1'b1;
           // first request after the reset ends
           rp_access(1'b0, 1'b1, 4'(round + 4), '0, value);
-          rp_access(1'b1, 1'b0, 4'(round + 8), rand64(), value);
+          rp_access(1'b1, 1'b0, 4'(round + 8), rand64(RNG_MAIN), value);
         end
       join
       repeat (4) @(negedge rp_clk);
@@ -2642,8 +2696,8 @@ module lff_tb;
     int row;
     int q0;
     logic [63:0] data;
-    data = rand64();
-    group_clear();
+    data = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
     group_dst(0, 4'd5, 3'b111, data, 1'b0);
     row = send_group(0);
     q0 = qedge() + 4;
@@ -2651,20 +2705,20 @@ module lff_tb;
       q0 = qedge() + 3;
     if (offset < 0) begin
       tick_until(q0 + offset);
-      send_result(8 * row, rand_below(6));
+      send_result(8 * row, rand_below(RNG_MAIN, 6));
       tick();
     end
     tick_until(q0);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd5, 3'b111);
     group_src(5, 4'd5, 3'b011);
     if (writer_in_group)
-      group_dst(4, 4'd5, 3'b111, rand64(), 1'b1);
+      group_dst(4, 4'd5, 3'b111, rand64(RNG_MAIN), 1'b1);
     group_src(12, 4'd5, 3'b100);
     void'(send_group(0));
     if (offset >= 0) begin
       tick_until(q0 + offset);
-      send_result(8 * row, rand_below(6));
+      send_result(8 * row, rand_below(RNG_MAIN, 6));
     end
     if (offset <= D - 2)
       expect_lane(q0, 0, data, '1, 3'b000, $sformatf("R2 result at Q0 %0d", offset));
@@ -2681,9 +2735,9 @@ module lff_tb;
       int rows [2];
       thread = round % 2;
       for (int half = 0; half < 2; half++) begin
-        group_clear();
+        group_clear(RNG_MAIN);
         for (int j = 0; j < 8; j++)
-          group_dst(j, 4'(8 * half + j), 3'b111, rand64(), 1'b0);
+          group_dst(j, 4'(8 * half + j), 3'b111, rand64(RNG_MAIN), 1'b0);
         rows[half] = send_group(thread);
         tick();
       end
@@ -2691,7 +2745,7 @@ module lff_tb;
       // lane i reads register i, whose result comes at age slot / BUSES on bus slot % BUSES
       for (int age = 0; age < D; age++) begin
         if (age == 1) begin
-          group_clear();
+          group_clear(RNG_MAIN);
           for (int i = 0; i < 16; i++)
             group_src(i, 4'(i), 3'b111);
           void'(send_group(thread));
@@ -2728,13 +2782,13 @@ module lff_tb;
     bypass_sweep();
 
     // R3: fields owed
-    data_t = rand64();
-    group_clear();
+    data_t = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
     group_dst(0, 4'd7, 3'b111, data_t, 1'b0);
-    group_dst(1, 4'd7, 3'b010, rand64(), 1'b1);
+    group_dst(1, 4'd7, 3'b010, rand64(RNG_MAIN), 1'b1);
     row_t = send_group(0);
     tick(6);
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd7, 3'b111);
     group_src(1, 4'd7, 3'b101);
     void'(send_group(0));
@@ -2743,8 +2797,8 @@ module lff_tb;
     tick(8);
 
     // R4: E1 of T at Q0 of U's group
-    data_t = rand64();
-    group_clear();
+    data_t = rand64(RNG_MAIN);
+    group_clear(RNG_MAIN);
     group_dst(2, 4'd8, 3'b111, data_t, 1'b0);
     row_t = send_group(0);
     tick(3);
@@ -2752,15 +2806,15 @@ module lff_tb;
     tick_until(q0 - 1);
     send_result(8 * row_t + 2, 1);
     tick();
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd8, 3'b111);
-    group_dst(3, 4'd8, 3'b111, rand64(), 1'b0);
+    group_dst(3, 4'd8, 3'b111, rand64(RNG_MAIN), 1'b0);
     group_src(10, 4'd8, 3'b111);
     row_u = send_group(0);
     expect_lane(q0, 0, data_t, '1, 3'b000, "R4 reader older than U");
     expect_lane(q0, 10, data_t, 64'h0, 3'b111, "R4 reader younger than U in its group");
     tick();
-    group_clear();
+    group_clear(RNG_MAIN);
     group_src(0, 4'd8, 3'b111);
     void'(send_group(0));
     expect_lane(q0 + 1, 0, data_t, '1, 3'b111, "R4 reader in the next group owes U and holds T's data");
@@ -2775,12 +2829,12 @@ module lff_tb;
     row_span[0] = 2;
     ones = '1;
     for (int pass = 0; pass < 3; pass++) begin
-      group_clear();
+      group_clear(RNG_MAIN);
       group_dst(6, 4'd10, 3'b111, (pass == 1) ? 64'h0 : ones, 1'b1);
       group_dst(7, 4'd11, 3'b001, (pass == 1) ? 64'h0 : ones, 1'b1);
       void'(send_group(0));
       tick();
-      group_clear();
+      group_clear(RNG_MAIN);
       void'(send_group(0));
       tick(16);
       rp_read_expect(1'b0, 4'd10, (pass == 1) ? 64'h0 : ones, "R5 row reuse");
@@ -2789,9 +2843,9 @@ module lff_tb;
     // R5: partial retire of a row while another lane of it is written
     settle(0);
     auto_ret[0] = 1'b0;
-    group_clear();
+    group_clear(RNG_MAIN);
     for (int j = 0; j < 8; j++)
-      group_dst(j, 4'(j), 3'b111, rand64(), j < 4);
+      group_dst(j, 4'(j), 3'b111, rand64(RNG_MAIN), j < 4);
     row_t = send_group(0);
     tick(8);
     send_result(8 * row_t + 5, 3);
@@ -2828,8 +2882,8 @@ module lff_tb;
         partial_pct = 20 * phase;
         max_rows = (phase == 3) ? 4 : 32;
         tick(250);
-        if (phase == 2 && rand_below(2) == 0) begin
-          core_reset(5 + rand_below(5));
+        if (phase == 2 && rand_below(RNG_MAIN, 2) == 0) begin
+          core_reset(5 + rand_below(RNG_MAIN, 5));
           wait_core_ready();
         end
       end
@@ -2847,11 +2901,8 @@ module lff_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
-    void'($urandom(seed));
     setup_clocks();
     row_base[0] = 0;
     row_base[1] = 32;
