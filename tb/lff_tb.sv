@@ -1945,6 +1945,35 @@ module lff_tb;
       end
       retire_and_restore(round % 2);
     end
+
+    // every pair of entries on two registers one bit apart, for each bit and each value of it, the older
+    // entry on the register whose write pick sees the younger entry's compare of that bit
+    for (int thread = 0; thread < 2; thread++)
+      for (int bit_index = 0; bit_index < 4; bit_index++)
+        for (int value = 0; value < 2; value++)
+          for (int round = 0; round < 7; round++) begin
+            logic [3:0] members [8];
+            int count;
+            count = 0;
+            for (int r = 0; r < 16; r++)
+              if (((r >> bit_index) & 1) == value) begin
+                members[count] = 4'(r);
+                count++;
+              end
+            group_clear(RNG_MAIN);
+            for (int pair = 0; pair < 4; pair++) begin
+              int first;
+              int second;
+              logic [3:0] destination;
+              first = (pair == 0) ? 7 : (round + pair) % 7;
+              second = (pair == 0) ? round : (round + 7 - pair) % 7;
+              destination = members[(pair + round) % 8];
+              group_dst((first < second) ? first : second, destination, 3'b111, rand64(RNG_MAIN), 1'b1);
+              group_dst((first < second) ? second : first, destination ^ 4'(1 << bit_index), 3'b111,
+                        rand64(RNG_MAIN), 1'b1);
+            end
+            retire_and_restore(thread);
+          end
     full_rows_only = 1'b0;
   endtask
 
