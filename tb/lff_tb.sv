@@ -2157,6 +2157,11 @@ module lff_tb;
         expect_lane(qedge(), r, kept[kept_thread][r], '1, 3'b000,
                     $sformatf("thread %0d future file after writes to thread %0d", kept_thread, 1 - kept_thread));
       tick(8);
+
+      // a flush shows whether the port reads left the architectural file as it was
+      group_clear(RNG_MAIN);
+      retire_and_restore(kept_thread);
+      tick(8);
     end
     settle(0);
     settle(1);
