@@ -306,6 +306,19 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,754.9 (cells)
+   * - release-2
+     - 871405a, testbench with random streams from ``+seed``, every pair of
+       retire entries on registers one bit apart and a flush after the port
+       reads, one ``make signoff``; commit 5835b7e repeated on a new build
+       machine
+     - both
+     - whole sign-off (SIGNOFF PASS)
+     - +70.1 (top), +53.2 (slice)
+     - 0
+     - +7.7 (top, SS), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,754.9 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -344,3 +357,4 @@ Records
 * ``top-route-11.rst``: the 3:1 outline with a fenced band under the slices, the port buffers kept through the repairs, and the whole ``make signoff`` that both levels pass
 * ``top-route-12.rst``: a repeat that gave the same databases, the hold margin raised to 25 ps, the V1 keep-out at 24 nm, and the whole ``make signoff`` that both levels pass
 * ``release-1.rst``: the release bars, other draws of mutants and DRC windows, the testbench's new checks, and the whole ``make signoff`` that both levels pass
+* ``release-2.rst``: the released commit on a new build machine, random streams from ``+seed``, two testbench checks, mutant draws again, and the whole ``make signoff`` that both levels pass
