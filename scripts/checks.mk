@@ -1,5 +1,5 @@
 # own checks of the targets that sign-off does not measure, on the final layout of both levels
-.PHONY: checks check-cells check-utilization check-channels floorplan-check-top reset-sim
+.PHONY: checks check-cells check-utilization check-channels floorplan-check-top reset-sim drc-windows
 
 FINAL_SLICE_NETLIST ?= $(BUILD)/lff_slice/final.v
 FINAL_TOP_NETLIST ?= $(BUILD)/lff_top/final.v
@@ -35,3 +35,9 @@ RESET_SIM = $(PYTHON) scripts/reset_sim.py --simulator "$(SIMULATE)" --platform 
 
 reset-sim: $(FINAL_TOP_NETLIST) $(FINAL_SLICE_NETLIST) scripts/reset_sim.py scripts/scan_sim.py model/fakeregfile_64x64.sv
 	$(RESET_SIM) --netlist $(FINAL_TOP_NETLIST) --netlist $(FINAL_SLICE_NETLIST) --out $(BUILD)/reset_sim
+
+# windows of one die that the DRC draws in DRC_RUNS ran on (sign-off output folders, one layout)
+DRC_RUNS ?= $(BUILD)/signoff/lff_top
+
+drc-windows: scripts/drc_windows.py
+	$(PYTHON) scripts/drc_windows.py --map $(addsuffix /drc,$(DRC_RUNS))
