@@ -319,6 +319,17 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,754.9 (cells)
+   * - release-3
+     - e9cff00, flow inputs and testbench of 871405a on a new build machine,
+       one ``make signoff``; release bars, mutant and DRC draws on that build
+     - both
+     - whole sign-off and release bars (SIGNOFF PASS)
+     - +70.1 (top), +53.2 (slice)
+     - 0
+     - +7.7 (top, SS), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,754.9 (cells)
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -358,3 +369,4 @@ Records
 * ``top-route-12.rst``: a repeat that gave the same databases, the hold margin raised to 25 ps, the V1 keep-out at 24 nm, and the whole ``make signoff`` that both levels pass
 * ``release-1.rst``: the release bars, other draws of mutants and DRC windows, the testbench's new checks, and the whole ``make signoff`` that both levels pass
 * ``release-2.rst``: the released commit on a new build machine, random streams from ``+seed``, two testbench checks, mutant draws again, and the whole ``make signoff`` that both levels pass
+* ``release-3.rst``: the released flow rebuilt on a new machine, the release bars at both levels, the top's mutant draw on the current testbench, and the windows that the DRC draws have covered
