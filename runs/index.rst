@@ -330,6 +330,16 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,754.9 (cells)
+   * - release-3-drc
+     - layout of e9cff00 (release 3), top DRC draws with seeds 17 to 40
+     - lff_top
+     - ``drc`` only (24 draws, each PASS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a
    * - slice-route-1
      - da2b736, frozen RTL, new testbench
      - lff_slice
@@ -370,3 +380,4 @@ Records
 * ``release-1.rst``: the release bars, other draws of mutants and DRC windows, the testbench's new checks, and the whole ``make signoff`` that both levels pass
 * ``release-2.rst``: the released commit on a new build machine, random streams from ``+seed``, two testbench checks, mutant draws again, and the whole ``make signoff`` that both levels pass
 * ``release-3.rst``: the released flow rebuilt on a new machine, the release bars at both levels, the top's mutant draw on the current testbench, and the windows that the DRC draws have covered
+* ``release-3-drc.rst``: 24 more DRC draws of the top on the release 3 build, and the windows that they cover
