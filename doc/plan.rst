@@ -364,10 +364,14 @@ Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 without a boundary-scan register. Its state
-register, its instruction register, the BIST start bit and the TDO flip-flop
-on the falling edge of ``tck`` are ``lff_async_flop`` instances (the kit's
-``DFFASRHQNx1`` with a scan multiplexer in front), cleared by ``trst_n`` also
-with ``tck`` stopped. The cleared TDO flip-flop holds ``tdo`` at 0.
+register on the rising edge of ``tck``, and its instruction register, the BIST
+start bit and the TDO flip-flop on the falling edge, are ``lff_async_flop``
+instances (the kit's ``DFFASRHQNx1`` with a scan multiplexer in front), cleared
+by ``trst_n`` also with ``tck`` stopped. As IEEE 1149.1 requires, the
+instruction register takes the shifted instruction on the falling edge in
+Update-IR (and IDCODE on the falling edges in Test-Logic-Reset), and the start
+bit takes the shifted bit on the falling edge in Update-DR, so a start bit set
+before ``tck`` stops low starts BIST. The cleared TDO flip-flop holds ``tdo`` at 0.
 ``test_mode`` holds ``trst_n`` inactive during scan.
 
 .. list-table::
@@ -485,9 +489,11 @@ inverts and a chain of odd length returns its input inverted. The TAP's
 asynchronously cleared flip-flops (``DFFASRHQNx1``) have no scan twin. Each
 gets a multiplexer in front of D, selected by ``scan_en``, and goes on the
 ``tck`` chain. The kit has no multiplexer cell, so it is an ``AO22`` fed with
-``scan_en`` and its complement. The TDO flip-flop runs on the falling edge of
-``tck`` and stands last on its chain, where it adds an inversion but no shift
-cycle. No chain may end on the first stage of a synchronizer, because the
+``scan_en`` and its complement. The six flip-flops on the falling edge of
+``tck`` (TDO, the start bit and the four instruction bits) stand last on its
+chain. The first of them takes its bit in the same cycle as the rising-edge
+flip-flop before it, so the six add an inversion each but only five shift
+cycles. No chain may end on the first stage of a synchronizer, because the
 crossing check would then see that stage drive a port.
 
 In scan, ``test_mode`` holds the SRAM enables low and the TAP out of reset, and

@@ -716,15 +716,11 @@ module lff_model
   always @(posedge tck or negedge trst_active_n) begin
     if (!trst_active_n) begin
       tap_state <= TLR;
-      ir <= IR_IDCODE;
-      bist_start_tck <= 1'b0;
     end else begin
       tap_state <= tap_next(tap_state, tms);
       case (tap_state)
-        TLR: ir <= IR_IDCODE;
         CAP_IR: ir_shift <= 4'b0001;
         SHF_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPD_IR: ir <= ir_shift;
         CAP_DR: begin
           // the done bit of the status and the control capture are left open
           case (ir)
@@ -759,6 +755,20 @@ module lff_model
           dr_shift[dr_length-1] <= tdi;
           dr_known[dr_length-1] <= 1'b1;
         end
+        default: ;
+      endcase
+    end
+  end
+
+  // the instruction and the start bit are latched on the falling edge (IEEE 1149.1, Update-IR and Update-DR)
+  always @(negedge tck or negedge trst_active_n) begin
+    if (!trst_active_n) begin
+      ir <= IR_IDCODE;
+      bist_start_tck <= 1'b0;
+    end else begin
+      case (tap_state)
+        TLR: ir <= IR_IDCODE;
+        UPD_IR: ir <= ir_shift;
         UPD_DR: if (ir == IR_BIST_CTRL) bist_start_tck <= dr_shift[0];
         default: ;
       endcase

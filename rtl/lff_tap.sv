@@ -55,6 +55,7 @@ module lff_tap
   logic                      tdo_next;
 
   assign trst_active_n = trst_n || test_mode;
+  assign tck_n = ~tck;
 
   // controller
   always_comb begin
@@ -98,9 +99,10 @@ module lff_tap
     end
   end
 
+  // the instruction is latched on the falling edge of tck, in update-ir and in test-logic-reset (IEEE 1149.1)
   for (genvar k = 0; k < 4; k++) begin : ir_bit
     lff_async_flop u_flop (
-      .clk    (tck),
+      .clk    (tck_n),
       .d      (ir_stored_next[k]),
       .clear_n(trst_active_n),
       .q      (ir_stored[k])
@@ -170,19 +172,17 @@ module lff_tap
     dr_q <= dr_next;
   end
 
-  // start bit
+  // start bit, latched on the falling edge of tck in update-dr (IEEE 1149.1)
   assign start_next = (state == UPDATE_DR && select_control) ? dr_q[0] : bist_start;
 
   lff_async_flop u_start (
-    .clk    (tck),
+    .clk    (tck_n),
     .d      (start_next),
     .clear_n(trst_active_n),
     .q      (bist_start)
   );
 
   // test data out on the falling edge
-  assign tck_n = ~tck;
-
   always_comb begin
     if (state == SHIFT_DR) begin
       tdo_next = dr_q[0];

@@ -2725,6 +2725,102 @@ module lff_tb;
     drain();
   endtask
 
+  // from run-test/idle with BIST_CTRL loaded: a 1 shifted in, and the tap left in update-dr after the rising edge
+  task automatic tap_start_to_update();
+    logic unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b1, unused);
+    tap_step(1'b1, 1'b0, unused);
+  endtask
+
+  // tck stopped low after the falling edge in update-dr that sets the start bit: IEEE 1149.1 latches the start bit
+  // on that edge, so the march runs to its end while tck is stopped
+  task automatic test_bist_tck_stop();
+    logic done;
+    logic [47:0] fails;
+    logic unused;
+    int restart;
+    tap_reset();
+    tap_bist_start(1'b0);
+    tap_start_to_update();
+    // the falling edge in update-dr, with tms 0 for run-test/idle at the next rising edge
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    tck_run = 1'b0;
+    repeat (2000) @(posedge clk);
+    check(tck === 1'b0, "bench: tck did not stay low");
+    tck_run = 1'b1;
+    restart = edges;
+    @(posedge tck);
+    tap_bist_status(done, fails);
+    check(tap_capture_edge - restart < 360, "bench: bist status read too late after tck restarts");
+    check(done === 1'b1 && fails === '0,
+          $sformatf("bist with tck stopped after update-dr: done %b, fail flags %h %0d edges after tck restarts",
+                    done, fails, tap_capture_edge - restart));
+    $display("checked bist with tck stopped after update-dr: done %b, fail flags %h, %0d edges after tck restarts",
+             done, fails, tap_capture_edge - restart);
+  endtask
+
+  // a start bit set by the falling tck edge in update-dr about four clk periods before the first clk edge that
+  // samples rst_n high is already high when the core domain leaves reset, so it starts no march
+  task automatic test_bist_reset_start();
+    logic done;
+    logic [47:0] fails;
+    logic [63:0] value;
+    logic unused;
+    int base;
+    realtime fall_time;
+    realtime release_time;
+    tap_reset();
+    tap_bist_status(done, fails);
+    check(done === 1'b0 && fails === '0, $sformatf("bist status before a start: done %b fails %h", done, fails));
+    tap_bist_start(1'b0);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    // capture-dr entered: the falling edge in update-dr comes 3.5 tck periods later
+    base = edges;
+    fork
+      begin
+        wait (edges == base + 3 * int'(tck_ratio) + int'(tck_ratio) / 2 - 36);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (40) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(posedge clk);
+        release_time = $realtime;
+      end
+      begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b1, unused);
+        tap_step(1'b1, 1'b0, unused);
+        @(negedge tck);
+        fall_time = $realtime;
+        tms = 1'b0;
+        tdi = 1'b0;
+        @(posedge tck);
+      end
+    join
+    check(release_time - fall_time > 3.5 * period_ns && release_time - fall_time < 5.0 * period_ns,
+          $sformatf("bench: first clk edge with rst_n high %.3f ns after the falling tck edge in update-dr",
+                    release_time - fall_time));
+    wait_core_ready();
+
+    // the start bit is high, and no march ran after the reset
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(64'h1, 1, value);
+    check(value[0] === 1'b1, "bench: the start bit was not set");
+    tick(600);
+    tap_bist_status(done, fails);
+    check(done === 1'b0 && fails === '0,
+          $sformatf("bist from a start bit set before rst_n rose: done %b, fail flags %h", done, fails));
+    $display("checked no bist from a start bit set %.3f ns before rst_n is sampled high: done %b, fail flags %h",
+             release_time - fall_time, done, fails);
+  endtask
+
   // directed review cases
   task automatic r2_case(input int offset, input bit writer_in_group);
     int row;
@@ -2967,6 +3063,8 @@ module lff_tb;
       "reset_rp":   test_reset_rp();
       "reset_tap":  test_reset_tap();
       "bist":       test_bist();
+      "bist_tck_stop":    test_bist_tck_stop();
+      "bist_reset_start": test_bist_reset_start();
       "review":     test_review();
       "random":     test_random();
       default:      fail($sformatf("unknown test %s", test_name));
