@@ -446,7 +446,9 @@ result, a result registered at E0 reaches the reads of its fields registered
 from E0-D+2 to E0+1 by forwarding, and later reads through the future file if
 it matched. A read of one of its fields registered at E0-D+1 or earlier gets
 the field as owed with the result's tag, and the scheduler takes the value from
-the result bus.
+the result bus. At D = 2 or 3 such a result can be registered from V+1 to Q2,
+before the operand leaves at Q3, so the scheduler keeps the results of those
+edges.
 
 .. list-table:: Operand outputs of lane i, registered at Q3
    :header-rows: 1
@@ -511,10 +513,11 @@ synchronized into ``clk``, and the access is made at X, the fourth rising
 The access is complete at X+1. ``rp_ack`` rises at the third rising ``rp_clk``
 edge after ``clk`` edge X+1, and for a read ``rp_rdata`` is loaded at the same
 edge. ``rp_rdata`` then holds until the next read completes, so a write leaves
-it unchanged. After the requester lowers ``rp_req``, ``rp_ack`` falls within
-four ``rp_clk`` edges of the edge that registers ``rp_req`` low.
+it unchanged. After the requester lowers ``rp_req``, ``rp_ack`` falls at the
+third ``rp_clk`` edge after the edge that registers ``rp_req`` low.
 
-These edge counts hold when every rising ``rp_clk`` edge is at least 277 ps
+These edge counts hold for a ``clk`` period of 1.111 ns and an ``rp_clk``
+period of 5 ns or more, when every rising ``rp_clk`` edge is at least 277 ps
 from every rising ``clk`` edge, as the testbench keeps them. Edges closer than
 the resolution window of a synchronizer's first flip-flop can move X one
 ``clk`` edge later, or ``rp_ack`` one ``rp_clk`` edge later. The access is
@@ -568,7 +571,9 @@ each of them at the ports.
    * - P2
      - A tag belongs to at most one micro-op in flight, over both threads. A
        micro-op sends at most one result, and two results with one tag are
-       never in flight.
+       never in flight. A micro-op and its result are in flight up to the edge
+       that registers its retire group or the flush of its thread, so its tag
+       may be dispatched again from the next edge.
    * - P3
      - A result is registered no earlier than the edge that registers the
        dispatch group of its micro-op (E0 >= Q0). It carries the thread,
@@ -578,7 +583,8 @@ each of them at the ports.
      - Every retiring entry with a destination had its result registered at an
        edge E0 with E0 + 3 <= G0. Its ``ret_dst_reg``, ``ret_dst_fields`` and
        ``ret_bus`` equal the register, fields and bus of that result, and
-       ``ret_thread`` equals its thread. ``ret_bus`` is never 6 or 7.
+       ``ret_thread`` equals its thread. Its ``ret_bus`` is never 6 or 7.
+       Register, fields and bus of other entries are ignored.
    * - P5
      - After a flush of thread t at F0, no result of a micro-op of thread t
        dispatched before F0 is registered after F0. Rename dispatches no group
@@ -746,7 +752,11 @@ Register-port domain
      - Outcome
    * - During reset
      - The registered request and ``rp_ack`` are 0 and ``rp_req`` is not
-       sampled. ``rp_rdata`` keeps its value.
+       sampled. ``rp_rdata`` keeps its value. In functional mode, if edge r is
+       the first ``rp_clk`` edge that samples ``rp_rst_n`` low, ``rp_req`` is
+       sampled up to r+2, and the registered request and ``rp_ack`` are 0 from
+       r+3. A request that is high when the domain leaves reset is registered
+       at h+3, where h is the first edge that samples ``rp_rst_n`` high.
    * - Request in flight
      - Its access may or may not be made, and is made at most once. The core
        side then sees the request low and clears its done flag.
@@ -774,7 +784,9 @@ Test domain
    * - Shift in progress
      - Abandoned.
    * - BIST in progress
-     - Runs to its end. Its status can be read afterwards.
+     - Runs to its end. Its status can be read afterwards. A ``trst_n`` less
+       than two ``clk`` periods after the falling ``tck`` edge in Update-DR
+       that sets the start bit may or may not start BIST.
    * - Core and register-port domains
      - Run on.
    * - First access after reset
@@ -789,6 +801,7 @@ The TAP follows IEEE 1149.1 and has no boundary-scan register. The instruction
 register is 4 bits wide and Capture-IR loads 4'b0001. Test-Logic-Reset selects
 IDCODE. Every register shifts its least significant bit first. ``tdo`` changes
 on the falling edge of ``tck`` and is 0 outside Shift-DR and Shift-IR.
+Test-Logic-Reset entered through ``tms`` keeps the start bit.
 
 .. list-table:: Instructions and data registers
    :header-rows: 1
@@ -807,7 +820,7 @@ on the falling edge of ``tck`` and is 0 outside Shift-DR and Shift-IR.
    * - BIST_CTRL
      - 4'b0100
      - 1
-     - not specified, the bit shifted out is not checked
+     - the start bit
      - start bit takes the shifted bit
    * - BIST_STATUS
      - 4'b0101
@@ -846,8 +859,10 @@ Memory BIST
 BIST starts on a rising edge of the start bit, after a synchronizer into
 ``clk``. The start clears done and the 48 fail flags. The engine tests all 48
 SRAMs in parallel, and done rises between 384 and 400 ``clk`` edges after the
-edge at which the synchronized start bit rises. Done stays set until the next
-start or a core reset.
+edge at which the synchronized start bit rises. The synchronized start bit
+rises at the second or third rising ``clk`` edge after the falling ``tck`` edge
+in Update-DR that sets the start bit. A start while BIST runs restarts it from
+its first step. Done stays set until the next start or a core reset.
 Fail flag of SRAM b in slice s is BIST_STATUS bit 1 + 6s + b. A correct SRAM
 leaves its flag at 0. To start BIST again, the start bit is written 0 and then
 1. BIST leaves the ROB contents undefined and does not change either file or
