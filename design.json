@@ -78,8 +78,6 @@
       "+test=reset_rp",
       "+test=reset_tap",
       "+test=bist",
-      "+test=bist_tck_stop",
-      "+test=bist_reset_start",
       "+test=review",
       "+test=random +seed=1",
       "+test=random +seed=2"

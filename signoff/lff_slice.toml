@@ -1,6 +1,14 @@
 include = "signoff/lff_slice.limits.toml"
 design = "designs/lff_slice.json"
 
+# two more runs of the design's bench, which takes at most twelve of its own: the BIST start bit set before tck
+# stops low, and set just before the core domain leaves reset
+[[extra_bench]]
+top = "lff_tb"
+files = ["tb/lff_tb_pkg.sv", "model/fakeregfile_64x64.sv", "model/lff_model.sv", "tb/lff_tb.sv"]
+plusargs = ["+test=bist_tck_stop", "+test=bist_reset_start"]
+timescale = "1ns/1ps"
+
 [files]
 synth = "build/lff_slice/synth.v"
 def = "build/lff_slice/final.def"

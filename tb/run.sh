@@ -9,8 +9,18 @@ rtl="${LFF_RTL:-$root/rtl}"
 jobs="${LFF_JOBS:-4}"
 mkdir -p "$build"
 
-# the runs are the ones sign-off makes
-tests=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/design.json")
+# the runs are the ones sign-off makes: the design's bench, then the runs of the same bench that the sign-off
+# configuration adds (sign-off takes at most twelve runs into the design's own bench)
+tests=$(python3 - "$root/design.json" "$root/signoff/lff_top.toml" <<'PY'
+import json, sys, tomllib
+runs = list(json.load(open(sys.argv[1]))["bench"]["plusargs"])
+with open(sys.argv[2], "rb") as handle:
+    for bench in tomllib.load(handle).get("extra_bench", []):
+        if bench["top"] == "lff_tb":
+            runs += bench["plusargs"]
+print("\n".join(runs))
+PY
+)
 
 # behavioural views of the two kit cells the design instantiates
 cat > "$build/kit_cells.sv" <<'EOF'
