@@ -302,22 +302,65 @@ $(TOP)/lff_top.typical.lib: $(TOP_VIEW_INPUTS) $(SLICE)/lff_slice.typical.lib
 	@$(TOP_VIEW_RUN) LIBERTY="$(TYPICAL_CELLS) $(SLICE)/lff_slice.typical.lib" LIBRARY_NAME=lff_top_typical \
 		LIBERTY_OUT=$@ $(ROUTER_RUN) flow/write_abstract.tcl > $(TOP)/abstract.typical.log 2>&1
 
-# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and the SDC of each mode
+# hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF, and the SDC of each mode at each
+# corner with every port delay as a number from the clock edge at the block's pin (scripts/handoff_sdc.tcl), each
+# read by itself in a session started in the hand-off folder and held to the sign-off's port slacks
 HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_sdc
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_LEVELS = lff_slice lff_top
+HANDOFF_REFERENCES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_WORK)/$(level).$(mode).$(corner).reference)))
+handoff_db_lff_slice = $(SLICE_RESULTS)/6_final.odb
+handoff_db_lff_top = $(TOP_RESULTS)/6_final.odb
+handoff_liberty_lff_slice_slow = $(SLOW_LIBERTY)
+handoff_liberty_lff_slice_typical = $(TYPICAL_LIBERTY)
+handoff_liberty_lff_slice_fast = $(FAST_LIBERTY)
+handoff_liberty_lff_top_slow = $(SLOW_CELLS) $(SLICE)/lff_slice.slow.lib
+handoff_liberty_lff_top_typical = $(TYPICAL_CELLS) $(SLICE)/lff_slice.typical.lib
+handoff_liberty_lff_top_fast = $(FAST_CELLS) $(SLICE)/lff_slice.fast.lib
+# the same libraries as the hand-off folder holds them, for a session started there
+handoff_local_lff_slice_slow = $(SLOW_CELLS) fakeregfile_64x64_slow.lib
+handoff_local_lff_slice_typical = $(TYPICAL_CELLS) $(NLDM)/fakeregfile_64x64.lib
+handoff_local_lff_slice_fast = $(FAST_CELLS) fakeregfile_64x64_fast.lib
+handoff_local_lff_top_slow = $(SLOW_CELLS) ../lff_slice/lff_slice.slow.lib
+handoff_local_lff_top_typical = $(TYPICAL_CELLS) ../lff_slice/lff_slice.typical.lib
+handoff_local_lff_top_fast = $(FAST_CELLS) ../lff_slice/lff_slice.fast.lib
+handoff_part = $(word $(1),$(subst ., ,$(notdir $*)))
+
+# the registers that each level's port budgets count from, their clock arrival and the sign-off's port slacks
+.PRECIOUS: $(HANDOFF_WORK)/%.reference
+$(HANDOFF_WORK)/%.reference: $(SLICE)/final.gds $(SLICE_ABSTRACT) $(TOP)/final.gds flow/handoff_reference.tcl \
+		flow/port_slack.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF_WORK)
+	@DESIGN_DB=$(handoff_db_$(call handoff_part,1)) SPEF=$(BUILD)/$(call handoff_part,1)/final.spef \
+		SDC=constraints/$(call handoff_part,1).$(call handoff_part,2).sdc \
+		LIBERTY="$(handoff_liberty_$(call handoff_part,1)_$(call handoff_part,3))" \
+		$(ROUTER_RUN) flow/handoff_reference.tcl > $@.log 2>&1 || { grep "^Error\|ERROR" $@.log | tail -20; exit 1; }
+	grep -E "^(reference|ports):" $@.log > $@
+
 .PHONY: handoff
 handoff: $(SLICE)/final.gds $(SLICE_ABSTRACT) $(TOP)/final.gds $(TOP)/lff_top.lef \
-		$(TOP)/lff_top.slow.lib $(TOP)/lff_top.typical.lib $(TOP)/lff_top.fast.lib
+		$(TOP)/lff_top.slow.lib $(TOP)/lff_top.typical.lib $(TOP)/lff_top.fast.lib \
+		$(HANDOFF_REFERENCES) scripts/handoff_sdc.tcl flow/handoff_check.tcl flow/port_slack.tcl
 	rm -rf $(HANDOFF)
-	@for level in lff_slice lff_top; do \
+	@for level in $(HANDOFF_LEVELS); do \
 		mkdir -p $(HANDOFF)/$$level; \
 		cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
 		cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
 		cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
 		cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$$level.*.lib $(HANDOFF)/$$level/; \
-		cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-		for mode in $(MODES); do cp constraints/$$level.$$mode.sdc $(HANDOFF)/$$level/; done; \
 	done
 	cp $(SRAM_SLOW) $(SRAM_FAST) $(HANDOFF)/lff_slice/
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		tclsh scripts/handoff_sdc.tcl constraints/$(level).$(mode).sdc $(HANDOFF_WORK)/$(level).$(mode).$(corner).reference \
+			$(corner) $(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc || exit 1; \
+		(cd $(HANDOFF)/$(level) && NETLIST=$(level).v DESIGN=$(level) SPEF=$(level).spef SDC=$(level).$(mode).$(corner).sdc \
+			SIGNOFF_PORTS="$$(grep '^ports:' $(abspath $(HANDOFF_WORK))/$(level).$(mode).$(corner).reference)" \
+			LIBERTY="$(handoff_local_$(level)_$(corner))" \
+			$(ROUTER_RUN) $(abspath flow/handoff_check.tcl)) > $(HANDOFF_WORK)/$(level).$(mode).$(corner).check 2>&1 \
+			|| { grep -v "^\[INFO\|^read \|^generated" $(HANDOFF_WORK)/$(level).$(mode).$(corner).check | tail -20; exit 1; }; \
+		grep "PASS$$" $(HANDOFF_WORK)/$(level).$(mode).$(corner).check;)))
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
 	@echo hand-off views in $(HANDOFF)
 
