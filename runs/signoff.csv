@@ -32,11 +32,11 @@ lff_top,core_area_um2,91357.1
 lff_top,die_area_um2,94861.9
 lff_top,excepted_endpoints,1464
 lff_top,exceptions,12
-lff_top,hold_slack_ns,0.007712
+lff_top,hold_slack_ns,0.008445
 lff_top,max_delays_ns,12.111
 lff_top,period_ns,1.111
 lff_top,power_mw,154.526
-lff_top,setup_slack_ns,0.070143
+lff_top,setup_slack_ns,0.043353
 lff_top,synth_cells,41890
 lff_top,timed_endpoints,60330
 lff_top,wire_length_um,1.19736e+06
