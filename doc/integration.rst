@@ -6,8 +6,9 @@ its eight placed copies of the hardened slice ``lff_slice``. The die is a
 rectangle of about 3:1 with the slices as columns, byte 0 at the west, and the
 top logic in a strip along the north edge. Its outline is set by the first
 synthesis and recorded in the run records. The hand-off holds, for the slice
-and the top, the GDS, LEF, Liberty, netlist, SPEF and SDC, together with the
-bump and grid plan and the slice port budgets.
+and the top, the GDS, LEF, Liberty, netlist, SPEF and the SDC of each mode at
+each corner (section Port timing), together with the bump and grid plan and
+the slice port budgets.
 
 Pins
 ----
@@ -48,9 +49,14 @@ The exact pin order within each stretch and channel is in the top's LEF.
 Port timing
 -----------
 
-External delays are given as a share of the clock period at the block's pins.
-Every input is assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output
-to drive 10 fF.
+External delays are given as a share of the clock period, counted from the
+mean clock arrival at the block's registers (the sign-off's convention for
+port budgets): an input budget starts, and an output budget ends, at the
+clock edge as it reaches the register nearest that mean, not at the block's
+pin. Seen from the clock edge at the pin, an input may therefore arrive later
+than its share by the clock's insertion delay, and an output leaves its
+receiver the share less that delay. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +87,43 @@ to drive 10 fF.
      - ``rp_clk``
      - input and output 45%
 
+The insertion delays that the budgets count from, on the build that the
+README names, are the arrival of the rising clock edge at the register
+nearest the mean arrival of each clock, midway between its early and late
+arrival with the 5% on-chip variation, which the table gives in brackets,
+in the functional mode (``make handoff``, run release 4):
+
+.. list-table:: Insertion delay of the top's clocks, pin to register
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 458.7 ps (426.5 to 491.0)
+     - 332.3 ps (308.7 to 355.9)
+     - 259.1 ps (241.1 to 277.0)
+   * - ``rp_clk``
+     - 449.0 ps (419.9 to 478.1)
+     - 323.2 ps (300.7 to 345.7)
+     - 255.3 ps (237.8 to 272.9)
+   * - ``tck``
+     - 361.8 ps (335.2 to 388.4)
+     - 267.0 ps (247.4 to 286.5)
+     - 211.5 ps (197.5 to 225.4)
+
+The hand-off SDC gives every port delay as a number from the clock edge at
+the block's pin, one file for each mode and corner, in which each input
+number is the budget plus the late (``-max``) or early (``-min``) arrival at
+that register, and each output number the budget less the early (``-max``)
+or late (``-min``) arrival. Each reads by itself, without the sign-off's
+helper and without the design that the sign-off loaded. At the outputs the
+sign-off also credits the clock reconvergence pessimism that a launching
+register shares with the reference register, which a number from the pin
+cannot carry, so the hand-off output budgets are that much tighter.
+
 Clocks
 ------
 
@@ -101,9 +144,11 @@ Clocks
      - 20 ns, 10 ns in scan shift
      - the chip's test access controller, asynchronous to both
 
-The ``rp_`` budgets are relative to ``rp_clk`` at the block's pin, so the
-requester must launch and capture the ``rp_`` signals on the same clock that it
-delivers to ``rp_clk``. The block's own clock trees start at its pins.
+The ``rp_`` budgets count from the mean arrival of ``rp_clk`` at the block's
+registers, its insertion delay after the pin (section Port timing), so the
+requester launches and captures the ``rp_`` signals on the clock that it
+delivers to ``rp_clk``, with the budgets moved by that delay. The block's own
+clock trees start at its pins.
 
 Resets
 ------
