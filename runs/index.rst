@@ -149,6 +149,18 @@ the table give the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - release-4
+     - 8a8dcc5 (TAP mend), one ``make signoff``; record renewed at
+       d74d2d6, top release bars and hand-off on that build
+     - both
+     - whole sign-off (slice PASS, top FAIL on record only), then top
+       release bars (SIGNOFF PASS)
+     - +43.4 (top), +53.2 (slice)
+     - 0
+     - +8.4 (top, FF), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,913.3 (cells)
    * - slice-route-1
      - 1560db2, first clock tree and route
      - lff_slice
@@ -381,3 +393,4 @@ Records
 * ``release-2.rst``: the released commit on a new build machine, random streams from ``+seed``, two testbench checks, mutant draws again, and the whole ``make signoff`` that both levels pass
 * ``release-3.rst``: the released flow rebuilt on a new machine, the release bars at both levels, the top's mutant draw on the current testbench, and the windows that the DRC draws have covered
 * ``release-3-drc.rst``: 24 more DRC draws of the top on the release 3 build, and the windows that they cover
+* ``release-4.rst``: the TAP's start bit and instruction on the falling edge of tck, the top laid out again, both levels signed off again, and the hand-off SDC that reads by itself
