@@ -2660,7 +2660,9 @@ module lff_tb;
     logic done;
     logic [47:0] fails;
     logic [47:0] diagonal;
+    logic [63:0] value;
     int start;
+    int restart;
     default_profile();
     traffic(1'b1, 1'b1);
     tick(150);
@@ -2679,6 +2681,27 @@ module lff_tb;
     bist_march(diagonal, "bist with stuck-at-1 cells", 1'b1);
     inject_fault('0, 0, 0, 1'b0);
     bist_march('0, "clean bist after a failing one");
+
+    // a start while the march runs restarts it from its first step: the second start comes in M3, when M1 and M2
+    // have written ones to the rows below the current row, so a march that did not start again at row 0 of M0
+    // reads those ones in M1 and sets every fail flag
+    tap_bist_start(1'b1);
+    start = tap_update_edge;
+    tap_dr(64'h0, 1, value);
+    tap_dr(64'h1, 1, value);
+    restart = tap_update_edge;
+    check(restart - start >= 200 && restart - start <= 240,
+          $sformatf("bench: second start %0d edges after the first, not in M3", restart - start));
+    tap_bist_status(done, fails);
+    check(tap_capture_edge - restart < 360, "bench: bist status read too late to see the restarted march running");
+    check(done === 1'b0 && fails === '0,
+          $sformatf("bist restarted while running: status while running: done %b, fail flags %h", done, fails));
+    tap_bist_status(done, fails);
+    check(tap_capture_edge - restart >= 460, "bench: bist status read too early to expect done");
+    check(done === 1'b1 && fails === '0,
+          $sformatf("bist restarted while running: done %b, fail flags %h", done, fails));
+    $display("checked bist restarted %0d edges into a march: done %b, fail flags %h", restart - start, done, fails);
+    tap_bist_start(1'b0);
 
     // stuck-at-0 in every other sram, in an odd lane near the top row, seen first by M3
     inject_fault(~diagonal, 62, 61, 1'b0);
