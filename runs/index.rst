@@ -161,6 +161,17 @@ the table give the cause and the fix.
      - 0 (global route)
      - 0
      - 8,913.3 (cells)
+   * - release-5
+     - 49a7170 (BIST restart in the bench), one ``make signoff``, then
+       release bars of both levels on that build
+     - both
+     - whole sign-off and release bars (SIGNOFF PASS at both levels)
+     - +43.4 (top), +53.2 (slice)
+     - 0
+     - +8.4 (top, FF), +14.8 (slice)
+     - 0 (global route)
+     - 0
+     - 8,913.3 (cells)
    * - slice-route-1
      - 1560db2, first clock tree and route
      - lff_slice
@@ -394,3 +405,4 @@ Records
 * ``release-3.rst``: the released flow rebuilt on a new machine, the release bars at both levels, the top's mutant draw on the current testbench, and the windows that the DRC draws have covered
 * ``release-3-drc.rst``: 24 more DRC draws of the top on the release 3 build, and the windows that they cover
 * ``release-4.rst``: the TAP's start bit and instruction on the falling edge of tck, the top laid out again, both levels signed off again, and the hand-off SDC that reads by itself
+* ``release-5.rst``: the bench's ``bist`` run restarts BIST while a march runs, and both levels signed off again on the same RTL and flow
